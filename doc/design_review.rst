@@ -1,0 +1,143 @@
+Sambava-HCM design review
+=========================
+
+The plan of Sambava-HCM was reviewed before design work by three readers who
+had only the requirements and the plan. Each looked for one kind of fault
+(ordinary operation, limits and mode changes, budgets) and reported only
+faults shown by a concrete case. Every finding was checked against the plan
+and the kit views, and the plan or the interface specification now carries
+its fix. A second review of the fixed plan found one more case, listed last.
+
+None of the tests and runs named below has been run yet. Their outcomes are
+added as they run. Tests are runs of the top-level testbench, named by their
+``test`` setting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 35 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A U hit at the last tick of a bucket is stored in that bucket, and a
+       collection hit one tick later probes the next bucket and reports no
+       match. About window / bucket of the true triples are lost, and a
+       second probe per candidate would halve the throughput.
+     - serious
+     - The bank is wire bit 0 XOR bucket bit 0. A hit that lies within the
+       full window of its bucket end is also written into the next bucket,
+       through the other bank in the same cycle. The probe reads the bucket
+       of the collection tick plus ``WINDOW_HI``, and the full window fits
+       in a bucket. The bypass compares both writes.
+     - test=bucket, pairs on both sides of bucket edges and at the tick wrap
+       (not run yet)
+   * - Collection hits on wires 10, 11 and 12, accepted at cycles 0, 1 and
+       2, all go to partition 0, which starts one hit every four cycles.
+       Their latencies are 21, 24 and 27, and eight queued hits reach 42.
+     - serious
+     - The top accepts a collection hit only when its partition can start it
+       at once. ``hit_c_ready`` comes from a registered flag per partition,
+       selected by the wire bits of the offered word (a feedthrough with
+       1.46 ns inside the block).
+     - test=burst, latency of each full-list hit (not run yet)
+   * - With ``trip_ready`` low for 2,000 cycles, insertion goes on and the
+       512 U slots of each partition are rewritten about four times. Waiting
+       collection hits keep about 2% of their partners and leave as no
+       match.
+     - serious
+     - ``hit_u_ready`` and ``hit_v_ready`` go low after the collection
+       stream refuses an offered word.
+     - test=backpressure, results equal to the model hit for hit (not run
+       yet)
+   * - After reset the partitions clear their banks for 256 cycles, but the
+       top ready outputs were not held low. A U hit offered in the first
+       cycle after reset is lost or wiped, while its collection partner goes
+       out on an initial credit.
+     - serious
+     - All ``hit_*_ready`` stay low until every partition reports cleared,
+       and the credits are returned only after the clear.
+     - test=reset, hits offered through reset and the clear, and an access
+       in the first cycle after it (not run yet)
+   * - A U hit at tick 100 in a quiet slot matches a collection hit at tick
+       101 one wrap of the 14-bit tick later, or makes a true match
+       ambiguous.
+     - serious
+     - A scrub on idle port-A cycles rewrites slot group ``(n + 4) mod 8``
+       as invalid. The interface specification states the time-order rule
+       and which induction hits a probe sees.
+     - test=bucket across a wrap with a planted stale entry, and test=random
+       (not run yet)
+   * - The die was too short for its stack. South band, partition and north
+       band made 75 + 1,120 + 75 = 1,270 um against a 1,258 um die, before
+       any core margin.
+     - serious
+     - Partitions of 1,600 x 1,075 um and a 6,525 x 1,305 um die (5:1),
+       worked out from the stack with 97.5 um bands and 17.5 um core
+       margins.
+     - make check-floorplan-partition, and the first top-level placement
+       (not run yet)
+   * - With ``LANES`` = 1 each table word is held two cycles, so the last
+       candidate and all later stages come four cycles later. The 15-cycle
+       partition allowance then gave 25 cycles in total.
+     - serious
+     - The partition takes 13 cycles with two lanes and 17 with one (19 and
+       23 in total). The result is written straight into its FIFO.
+     - test=workload with two lanes in sign-off, and make bench-one-lane
+       (not run yet)
+   * - Four partition-0 results wait in the merge while ``trip_ready`` is
+       low. A partition-3 readback enters merge FIFO 3, and round robin sends
+       it out between them.
+     - minor
+     - A packet executes only when all earlier results have left on
+       ``trip``, and the streams reopen only when it is complete.
+     - test=config, a readback under output backpressure (not run yet)
+   * - A table word does not fit one readback word, because 64 data bits and
+       a kind field exceed 64 bits.
+     - minor
+     - A table word is read back as two words of 32 data bits, each marked
+       with its half.
+     - test=config, load and readback of each table word (not run yet)
+   * - Only the synchronizer was bypassed in ``scan_mode``. The pipelined
+       reset stages, once scanned, would drive the partition resets from
+       shift data.
+     - minor
+     - All reset stages are bypassed in ``scan_mode``.
+     - the scan shift simulation through each chain, and the four-state
+       simulation after reset (not run yet)
+   * - The plan took its 1.05 ns SRAM hold from the table ``A_BM`` pins. The
+       bank ``B_ADDR`` hold is 0.94 to 1.02 ns at 0.1 to 0.2 ns clock slew
+       and 1.38 ns at the largest slew, and the clock offset shrinks at the
+       fast corner.
+     - minor
+     - The SRAM clock offset is sized from the bank tables at both corners,
+       where ``A_DIN`` and ``A_BM`` turn out to be the largest (1.09 ns
+       slow). SRAM clock-pin slew stays under 0.2 ns, and hold buffers cover
+       the rest.
+     - sign-off hold at both corners, in func and shift (not run yet)
+   * - Second review. ``trip_ready`` is low and the result FIFO of
+       partition 0 is full. A collection hit accepted on a remaining credit
+       waits in the input FIFO. The hit finder offers no more collection
+       hits, so nothing is refused, and U hits keep arriving and overwrite
+       the slot of its partner. When ``trip_ready`` rises it reports no
+       match.
+     - serious
+     - Eight credits per partition, each reserving a result slot and
+       returned when the result leaves the partition. The input and result
+       FIFOs hold eight, so an accepted hit passes the banks at once and
+       never waits for the packer.
+     - test=backpressure, with collection hits stopped and U hits going on
+       under a full result FIFO, and make model (not run yet)
+
+The readers also checked these points and found them sound. The runs that
+watch them are given where there is one.
+
+* The latency and throughput arithmetic with two lanes (test=workload).
+* Induction hits reach their bank write ahead of the first probe of any
+  collection hit accepted later, with a lead of three cycles at the minimum
+  offset of one cycle (test=lead).
+* One replay cycle covers conflicts in both planes (test=conflict).
+* The field widths of hits, table words and bank entries.
+* The macro sizes and pin edges, the partition pin counts in the 100 um
+  gaps, and the 2.4 mm runs of the top (first top-level placement).
+* The depth of the credit loop and the cell-area estimate.

@@ -1,0 +1,622 @@
+package hcm_model;
+
+  localparam int PARTITIONS = 4;
+  localparam int COUNTER_MAX = 65535;
+
+  localparam logic [1:0] PLANE_U = 2'd0;
+  localparam logic [1:0] PLANE_V = 2'd1;
+  localparam logic [1:0] PLANE_C = 2'd2;
+  localparam logic [1:0] PLANE_CFG = 2'd3;
+
+  localparam logic [3:0] OP_REG_WRITE = 4'd1;
+  localparam logic [3:0] OP_REG_READ = 4'd2;
+  localparam logic [3:0] OP_TABLE_WRITE = 4'd3;
+  localparam logic [3:0] OP_TABLE_READ = 4'd4;
+
+  localparam logic [2:0] TARGET_TOP = 3'd4;
+  localparam logic [2:0] TARGET_ALL = 3'd7;
+
+  // TOP ADDRESSES
+  localparam logic [8:0] TOP_STATUS = 9'h000;
+  localparam logic [8:0] TOP_DROP_COUNT = 9'h001;
+  localparam logic [8:0] TOP_CONFIG_ERROR_COUNT = 9'h002;
+  localparam logic [8:0] TOP_RANGE_BASE = 9'h010;
+
+  // PARTITION ADDRESSES
+  localparam logic [8:0] PART_STATUS = 9'h000;
+  localparam logic [8:0] PART_GAIN_U = 9'h001;
+  localparam logic [8:0] PART_GAIN_V = 9'h002;
+  localparam logic [8:0] PART_WINDOW_LO = 9'h003;
+  localparam logic [8:0] PART_WINDOW_HI = 9'h004;
+  localparam logic [8:0] PART_THRESHOLD = 9'h005;
+  localparam logic [8:0] PART_STAGE0 = 9'h008;
+  localparam logic [8:0] PART_REPLAY_COUNT = 9'h00C;
+  localparam logic [8:0] PART_CONFIG_ERROR_COUNT = 9'h00D;
+
+  // RESULT FIELDS
+  localparam logic [63:0] RESULT_KEY_MASK = {2'b11, 2'b00, 24'hFFFFFF, 36'd0};
+  localparam logic [63:0] READBACK_KEY_MASK = {32'hFFFFFFFF, 32'd0};
+
+  function automatic int saturate(int value);
+    return (value > COUNTER_MAX) ? COUNTER_MAX : value;
+  endfunction
+
+  function automatic logic [39:0] hit_word(logic [1:0] plane, logic [9:0] wire_number, logic [13:0] tick,
+                                           logic [11:0] charge, logic [1:0] reserved = 2'b00);
+    return {plane, wire_number, tick, charge, reserved};
+  endfunction
+
+  function automatic logic [39:0] packet_word(logic [3:0] opcode, logic [2:0] target, logic [8:0] address,
+                                              logic [15:0] data = 16'h0000, logic [5:0] high = 6'd0);
+    return {PLANE_CFG, opcode, target, high, address, data};
+  endfunction
+
+  // One expected output word, filled in when its probes are done
+  class hcm_expect;
+    longint seq;
+    longint accepted;
+    int partition;
+    bit readback;
+    bit ready;
+    bit full_list;
+    bit conflict;
+    int replays;
+    int start_delay;
+    logic [63:0] word;
+    logic [63:0] mask;
+
+    function new(longint seq, longint accepted, int partition, bit readback);
+      this.seq = seq;
+      this.accepted = accepted;
+      this.partition = partition;
+      this.readback = readback;
+      this.ready = 0;
+      this.full_list = 0;
+      this.conflict = 0;
+      this.replays = 0;
+      this.start_delay = 0;
+      this.word = '0;
+      this.mask = '1;
+    endfunction
+  endclass
+
+  // A collection hit between its start and its last probe
+  class hcm_job;
+    int partition;
+    logic [9:0] wire_number;
+    logic [13:0] tick;
+    logic [11:0] charge;
+    logic [7:0] gain_u;
+    logic [7:0] gain_v;
+    logic [5:0] window_lo;
+    logic [5:0] window_hi;
+    logic [11:0] threshold;
+    bit cand_valid[8];
+    logic [9:0] cand_u[8];
+    logic [9:0] cand_v[8];
+    longint probe_edge[8];
+    bit probed[8];
+    logic [31:0] entry_u[8];
+    logic [31:0] entry_v[8];
+    longint start;
+    bit started;
+    bit free;
+    hcm_expect expect_word;
+  endclass
+
+  typedef struct {
+    longint at;
+    int partition;
+    int plane;
+    int bank;
+    int slot;
+    logic [31:0] entry;
+  } bank_write_t;
+
+  class hcm_ref;
+    int lanes;
+    int violations;
+    string last_violation;
+
+    // TOP REGISTERS
+    logic [9:0] range_lo[2][PARTITIONS];
+    logic [9:0] range_hi[2][PARTITIONS];
+    int drop_count;
+    int top_errors;
+
+    // PARTITION REGISTERS
+    logic [7:0] gain[2][PARTITIONS];
+    logic [5:0] window_lo[PARTITIONS];
+    logic [5:0] window_hi[PARTITIONS];
+    logic [11:0] threshold[PARTITIONS];
+    logic [15:0] stage[PARTITIONS][4];
+    int replay_count[PARTITIONS];
+    int partition_errors[PARTITIONS];
+
+    // TABLE AND BANKS
+    logic [63:0] table_data[PARTITIONS][512];
+    bit table_known[PARTITIONS][512];
+    logic [31:0] bank[PARTITIONS][2][2][256];
+
+    // START SCHEDULE AND SCRUB
+    bit ever_started[PARTITIONS];
+    logic [2:0] scrub_pair[PARTITIONS];
+    longint last_start[PARTITIONS];
+    int last_gap[PARTITIONS];
+    bit have_start[PARTITIONS];
+
+    // PENDING WORK
+    bank_write_t writes[$];
+    hcm_job jobs[$];
+    longint now;
+
+    // EXPECTED OUTPUT
+    longint seq;
+    hcm_expect results[PARTITIONS][$];
+    hcm_expect readbacks[$];
+
+    // TIME-ORDER RULE
+    longint induction_edges[PARTITIONS][2][$];
+    logic [13:0] last_tick[PARTITIONS];
+    bit have_tick[PARTITIONS];
+
+    function new(int lanes);
+      this.lanes = lanes;
+      this.violations = 0;
+      this.seq = 0;
+      this.now = -1;
+      foreach (table_known[p, a]) begin
+        table_known[p][a] = 0;
+        table_data[p][a] = '0;
+      end
+      reset();
+    endfunction
+
+    // RESET
+    function void reset();
+      for (int p = 0; p < PARTITIONS; p++) begin
+        for (int plane = 0; plane < 2; plane++) begin
+          range_lo[plane][p] = 10'd0;
+          range_hi[plane][p] = 10'd1023;
+          gain[plane][p] = 8'd64;
+          induction_edges[p][plane].delete();
+        end
+        window_lo[p] = 6'd16;
+        window_hi[p] = 6'd16;
+        threshold[p] = 12'd8;
+        for (int s = 0; s < 4; s++) stage[p][s] = 16'h0000;
+        replay_count[p] = 0;
+        partition_errors[p] = 0;
+        ever_started[p] = 0;
+        scrub_pair[p] = 3'd0;
+        have_start[p] = 0;
+        last_start[p] = 0;
+        last_gap[p] = 0;
+        have_tick[p] = 0;
+        results[p].delete();
+      end
+      foreach (bank[p, plane, b, s]) bank[p][plane][b][s] = '0;
+      drop_count = 0;
+      top_errors = 0;
+      writes.delete();
+      jobs.delete();
+      readbacks.delete();
+    endfunction
+
+    // A table word whose load was cut by reset
+    function void forget_table_word(int partition, int address);
+      table_known[partition][address] = 0;
+    endfunction
+
+    function void violation(string text);
+      violations++;
+      last_violation = text;
+    endfunction
+
+    function void count_drop();
+      drop_count = saturate(drop_count + 1);
+    endfunction
+
+    function bit in_range(int plane, int partition, logic [9:0] wire_number);
+      return wire_number >= range_lo[plane][partition] && wire_number <= range_hi[plane][partition];
+    endfunction
+
+    // Partitions that would take an induction hit now
+    function int route_mask(int plane, logic [9:0] wire_number);
+      int mask = 0;
+      for (int p = 0; p < PARTITIONS; p++)
+        if (in_range(plane, p, wire_number)) mask |= 1 << p;
+      return mask;
+    endfunction
+
+    // Induction hits that partition p took in the 127 edges before at
+    function int induction_load(int plane, int partition, longint at);
+      int count = 0;
+      foreach (induction_edges[partition][plane][i])
+        if (induction_edges[partition][plane][i] > at - 128) count++;
+      return count;
+    endfunction
+
+    // INDUCTION HITS
+    function void accept_induction(int plane, longint at, logic [39:0] word);
+      logic [9:0] wire_number = word[37:28];
+      logic [13:0] tick = word[27:14];
+      logic [11:0] charge = word[13:2];
+      logic [7:0] bucket = tick[13:6];
+      logic [7:0] next_bucket = bucket + 8'd1;
+      logic [31:0] entry = {1'b1, wire_number[9:6], wire_number[0], tick, charge};
+
+      if (word[39:38] != 2'(plane)) begin
+        count_drop();
+        return;
+      end
+
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (!in_range(plane, p, wire_number)) continue;
+
+        while (induction_edges[p][plane].size() > 0 && induction_edges[p][plane][0] <= at - 128)
+          void'(induction_edges[p][plane].pop_front());
+        induction_edges[p][plane].push_back(at);
+        if (induction_edges[p][plane].size() > 64)
+          violation($sformatf("partition %0d took over 64 hits of plane %0d in 128 cycles", p, plane));
+
+        writes.push_back('{at + 5, p, plane, wire_number[0] ^ bucket[0], {wire_number[5:1], bucket[3:1]}, entry});
+        if (int'(tick[5:0]) + int'(window_lo[p]) + int'(window_hi[p]) >= 64)
+          writes.push_back('{at + 5, p, plane, wire_number[0] ^ next_bucket[0], {wire_number[5:1], next_bucket[3:1]}, entry});
+      end
+    endfunction
+
+    function void accept_u(longint at, logic [39:0] word);
+      accept_induction(0, at, word);
+    endfunction
+
+    function void accept_v(longint at, logic [39:0] word);
+      accept_induction(1, at, word);
+    endfunction
+
+    // COLLECTION STREAM
+    function void accept_c(longint at, logic [39:0] word);
+      if (word[39:38] == PLANE_CFG) begin
+        seq++;
+        execute_packet(at, word);
+      end else if (word[39:38] != PLANE_C || word[37]) begin
+        count_drop();
+      end else begin
+        seq++;
+        accept_collection(at, word);
+      end
+    endfunction
+
+    function void accept_collection(longint at, logic [39:0] word);
+      hcm_job job = new();
+      int p = int'(word[36:35]);
+      int local_wire = int'(word[34:28]);
+      int replays = 0;
+      bit all_valid = 1;
+      logic [13:0] delta;
+
+      job.partition = p;
+      job.wire_number = word[37:28];
+      job.tick = word[27:14];
+      job.charge = word[13:2];
+      job.gain_u = gain[0][p];
+      job.gain_v = gain[1][p];
+      job.window_lo = window_lo[p];
+      job.window_hi = window_hi[p];
+      job.threshold = threshold[p];
+      job.free = 0;
+
+      if (have_tick[p]) begin
+        delta = job.tick - last_tick[p];
+        if (delta[13]) violation($sformatf("collection tick of partition %0d fell from %0d to %0d", p, last_tick[p], job.tick));
+      end
+      last_tick[p] = job.tick;
+      have_tick[p] = 1;
+
+      for (int j = 0; j < 4; j++) begin
+        logic [63:0] table_word = table_data[p][4 * local_wire + j];
+        if (!table_known[p][4 * local_wire + j]) job.free = 1;
+        job.cand_valid[2 * j] = table_word[20];
+        job.cand_u[2 * j] = table_word[19:10];
+        job.cand_v[2 * j] = table_word[9:0];
+        job.cand_valid[2 * j + 1] = table_word[52];
+        job.cand_u[2 * j + 1] = table_word[51:42];
+        job.cand_v[2 * j + 1] = table_word[41:32];
+      end
+
+      // Start edge of this hit
+      job.start = at + 4;
+      if (have_start[p] && last_start[p] + last_gap[p] > job.start) job.start = last_start[p] + last_gap[p];
+      job.started = 0;
+
+      // Probe edges by lane count
+      for (int j = 0; j < 4; j++) begin
+        int first = 2 * j;
+        int second = 2 * j + 1;
+        bit replay = 0;
+        if (lanes == 1) begin
+          job.probe_edge[first] = job.start + 2 + 2 * j;
+          job.probe_edge[second] = job.start + 3 + 2 * j;
+        end else begin
+          replay = job.cand_valid[first] && job.cand_valid[second] &&
+                   (job.cand_u[first][0] == job.cand_u[second][0] || job.cand_v[first][0] == job.cand_v[second][0]);
+          job.probe_edge[first] = job.start + 2 + j + replays;
+          job.probe_edge[second] = job.probe_edge[first] + (replay ? 1 : 0);
+          if (replay) replays++;
+        end
+      end
+      for (int i = 0; i < 8; i++) begin
+        job.probed[i] = !job.cand_valid[i];
+        if (!job.cand_valid[i]) all_valid = 0;
+      end
+
+      last_start[p] = job.start;
+      last_gap[p] = (lanes == 1) ? 8 : 4 + replays;
+      have_start[p] = 1;
+      replay_count[p] = saturate(replay_count[p] + replays);
+
+      job.expect_word = new(seq, at, p, 0);
+      job.expect_word.full_list = all_valid;
+      job.expect_word.conflict = replays > 0;
+      job.expect_word.replays = replays;
+      job.expect_word.start_delay = int'(job.start - (at + 4));
+      results[p].push_back(job.expect_word);
+      jobs.push_back(job);
+    endfunction
+
+    // CONFIGURATION
+    function void execute_packet(longint at, logic [39:0] word);
+      logic [3:0] opcode = word[37:34];
+      logic [2:0] target = word[33:31];
+      logic [5:0] high = word[30:25];
+      logic [8:0] address = word[24:16];
+      logic [15:0] data = word[15:0];
+
+      if (!(opcode inside {OP_REG_WRITE, OP_REG_READ, OP_TABLE_WRITE, OP_TABLE_READ}) ||
+          target inside {3'd5, 3'd6} ||
+          (target == TARGET_ALL && opcode != OP_REG_WRITE) ||
+          (target == TARGET_TOP && opcode inside {OP_TABLE_WRITE, OP_TABLE_READ})) begin
+        top_errors = saturate(top_errors + 1);
+      end else if (target == TARGET_TOP) begin
+        top_packet(at, opcode, high, address, data);
+      end else if (target == TARGET_ALL) begin
+        for (int p = 0; p < PARTITIONS; p++) partition_packet(at, p, opcode, high, address, data);
+      end else begin
+        partition_packet(at, int'(target), opcode, high, address, data);
+      end
+    endfunction
+
+    function bit top_readable(logic [8:0] address);
+      return address <= TOP_CONFIG_ERROR_COUNT || (address >= TOP_RANGE_BASE && address < TOP_RANGE_BASE + 16);
+    endfunction
+
+    function logic [15:0] top_value(logic [8:0] address);
+      int p = int'(address[3:2]);
+      case (address)
+        TOP_STATUS: return 16'd1;
+        TOP_DROP_COUNT: return 16'(drop_count);
+        TOP_CONFIG_ERROR_COUNT: return 16'(top_errors);
+        default: begin
+          case (address[1:0])
+            2'd0: return 16'(range_lo[0][p]);
+            2'd1: return 16'(range_hi[0][p]);
+            2'd2: return 16'(range_lo[1][p]);
+            default: return 16'(range_hi[1][p]);
+          endcase
+        end
+      endcase
+    endfunction
+
+    function void top_packet(longint at, logic [3:0] opcode, logic [5:0] high, logic [8:0] address, logic [15:0] data);
+      int p = int'(address[3:2]);
+      if (high != 0 || !top_readable(address)) begin
+        top_errors = saturate(top_errors + 1);
+        return;
+      end
+      if (opcode == OP_REG_READ) begin
+        push_register_readback(at, TARGET_TOP, address, top_value(address));
+      end else if (address < TOP_RANGE_BASE) begin
+        top_errors = saturate(top_errors + 1);
+      end else begin
+        case (address[1:0])
+          2'd0: range_lo[0][p] = data[9:0];
+          2'd1: range_hi[0][p] = data[9:0];
+          2'd2: range_lo[1][p] = data[9:0];
+          default: range_hi[1][p] = data[9:0];
+        endcase
+      end
+    endfunction
+
+    function bit partition_known(logic [8:0] address);
+      return address <= PART_THRESHOLD || (address >= PART_STAGE0 && address <= PART_CONFIG_ERROR_COUNT);
+    endfunction
+
+    function bit partition_writable(logic [8:0] address);
+      return partition_known(address) && !(address inside {PART_STATUS, PART_REPLAY_COUNT, PART_CONFIG_ERROR_COUNT});
+    endfunction
+
+    function logic [15:0] partition_value(int p, logic [8:0] address);
+      case (address)
+        PART_STATUS: return {13'd0, 1'b1, 2'(lanes)};
+        PART_GAIN_U: return 16'(gain[0][p]);
+        PART_GAIN_V: return 16'(gain[1][p]);
+        PART_WINDOW_LO: return 16'(window_lo[p]);
+        PART_WINDOW_HI: return 16'(window_hi[p]);
+        PART_THRESHOLD: return 16'(threshold[p]);
+        PART_REPLAY_COUNT: return 16'(replay_count[p]);
+        PART_CONFIG_ERROR_COUNT: return 16'(partition_errors[p]);
+        default: return stage[p][address - PART_STAGE0];
+      endcase
+    endfunction
+
+    function void partition_packet(longint at, int p, logic [3:0] opcode, logic [5:0] high, logic [8:0] address,
+                                   logic [15:0] data);
+      if (high != 0) begin
+        partition_errors[p] = saturate(partition_errors[p] + 1);
+        return;
+      end
+      case (opcode)
+        OP_REG_WRITE: begin
+          if (!partition_writable(address)) begin
+            partition_errors[p] = saturate(partition_errors[p] + 1);
+          end else begin
+            case (address)
+              PART_GAIN_U: gain[0][p] = data[7:0];
+              PART_GAIN_V: gain[1][p] = data[7:0];
+              PART_WINDOW_LO: window_lo[p] = data[5:0];
+              PART_WINDOW_HI: window_hi[p] = data[5:0];
+              PART_THRESHOLD: threshold[p] = data[11:0];
+              default: stage[p][address - PART_STAGE0] = data;
+            endcase
+          end
+        end
+        OP_REG_READ: begin
+          if (!partition_known(address)) partition_errors[p] = saturate(partition_errors[p] + 1);
+          else push_register_readback(at, 3'(p), address, partition_value(p, address));
+        end
+        OP_TABLE_WRITE: begin
+          table_data[p][address] = {stage[p][3], stage[p][2], stage[p][1], stage[p][0]};
+          table_known[p][address] = 1;
+        end
+        default: begin
+          for (int half = 0; half < 2; half++) begin
+            hcm_expect item = new(seq, at, p, 1);
+            logic [31:0] value = half ? table_data[p][address][63:32] : table_data[p][address][31:0];
+            item.word = {2'b10, 1'(half), 2'(p), address, 18'd0, value};
+            item.mask = table_known[p][address] ? '1 : READBACK_KEY_MASK;
+            item.ready = 1;
+            readbacks.push_back(item);
+          end
+        end
+      endcase
+    endfunction
+
+    function void push_register_readback(longint at, logic [2:0] target, logic [8:0] address, logic [15:0] value);
+      hcm_expect item = new(seq, at, (target == TARGET_TOP) ? -1 : int'(target), 1);
+      item.word = {2'b01, target, address, 34'd0, value};
+      item.ready = 1;
+      readbacks.push_back(item);
+    endfunction
+
+    // BANK TIMELINE
+    function void scrub(int p, logic [2:0] group);
+      for (int plane = 0; plane < 2; plane++)
+        for (int b = 0; b < 2; b++)
+          for (int x = 0; x < 32; x++)
+            bank[p][plane][b][{x[4:0], group}] = '0;
+    endfunction
+
+    function bit fits(logic [31:0] entry, logic [9:0] wire_number, logic [13:0] tick, logic [5:0] low, logic [5:0] high);
+      logic [13:0] distance = tick + 14'(high) - entry[25:12];
+      return entry[31] && entry[30:26] == {wire_number[9:6], wire_number[0]} && int'(distance) <= int'(low) + int'(high);
+    endfunction
+
+    function void probe(hcm_job job, int i);
+      logic [13:0] probe_tick = job.tick + 14'(job.window_hi);
+      logic [7:0] bucket = probe_tick[13:6];
+      logic [9:0] u_wire = job.cand_u[i];
+      logic [9:0] v_wire = job.cand_v[i];
+      job.entry_u[i] = bank[job.partition][0][u_wire[0] ^ bucket[0]][{u_wire[5:1], bucket[3:1]}];
+      job.entry_v[i] = bank[job.partition][1][v_wire[0] ^ bucket[0]][{v_wire[5:1], bucket[3:1]}];
+      job.probed[i] = 1;
+    endfunction
+
+    function void resolve(hcm_job job);
+      int score[8];
+      bit matched[8];
+      int count = 0;
+      int best = -1;
+      int second = -1;
+      logic [1:0] status;
+      hcm_expect item = job.expect_word;
+
+      for (int i = 0; i < 8; i++) begin
+        matched[i] = job.cand_valid[i] &&
+                     fits(job.entry_u[i], job.cand_u[i], job.tick, job.window_lo, job.window_hi) &&
+                     fits(job.entry_v[i], job.cand_v[i], job.tick, job.window_lo, job.window_hi);
+        if (matched[i]) begin
+          int du = int'(job.gain_u) * int'(job.entry_u[i][11:0]) - 64 * int'(job.charge);
+          int dv = int'(job.gain_v) * int'(job.entry_v[i][11:0]) - 64 * int'(job.charge);
+          if (du < 0) du = -du;
+          if (dv < 0) dv = -dv;
+          score[i] = (du + dv) >> 6;
+          if (score[i] > 4095) score[i] = 4095;
+          count++;
+          if (best < 0 || score[i] < score[best]) best = i;
+        end
+      end
+      for (int i = 0; i < 8; i++)
+        if (matched[i] && i != best && (second < 0 || score[i] < score[second])) second = i;
+
+      if (count == 0) status = 2'd0;
+      else if (count == 1 || score[second] - score[best] > int'(job.threshold)) status = 2'd1;
+      else status = 2'd2;
+
+      if (count == 0) item.word = {2'b00, status, job.wire_number, job.tick, 36'd0};
+      else item.word = {2'b00, status, job.wire_number, job.tick, job.cand_u[best], job.cand_v[best], 3'(best),
+                        12'(score[best]), 1'b0};
+      item.mask = job.free ? RESULT_KEY_MASK : '1;
+      item.ready = 1;
+    endfunction
+
+    // Apply everything that happens at one edge: scrubs at starts, inserts, then probes
+    function void step(longint at);
+      hcm_job job;
+      int i;
+
+      foreach (jobs[k]) begin
+        job = jobs[k];
+        if (!job.started && job.start == at) begin
+          logic [2:0] pair = job.tick[9:7];
+          if (!ever_started[job.partition] || pair != scrub_pair[job.partition]) scrub(job.partition, pair + 3'd4);
+          ever_started[job.partition] = 1;
+          scrub_pair[job.partition] = pair;
+          job.started = 1;
+        end
+      end
+
+      while (writes.size() > 0 && writes[0].at <= at) begin
+        bank_write_t w = writes.pop_front();
+        bank[w.partition][w.plane][w.bank][w.slot] = w.entry;
+      end
+
+      i = 0;
+      while (i < jobs.size()) begin
+        bit done = jobs[i].started;
+        job = jobs[i];
+        for (int c = 0; c < 8; c++) begin
+          if (!job.probed[c] && job.probe_edge[c] == at) probe(job, c);
+          if (!job.probed[c]) done = 0;
+        end
+        if (done) begin
+          resolve(job);
+          jobs.delete(i);
+        end else begin
+          i++;
+        end
+      end
+    endfunction
+
+    function void advance(longint at);
+      while (now < at) begin
+        now++;
+        step(now);
+      end
+    endfunction
+
+    // SCOREBOARD VIEW
+    function int pending_results();
+      int count = readbacks.size();
+      for (int p = 0; p < PARTITIONS; p++) count += results[p].size();
+      return count;
+    endfunction
+
+    function longint oldest_pending_seq();
+      longint oldest = -1;
+      for (int p = 0; p < PARTITIONS; p++)
+        if (results[p].size() > 0 && (oldest < 0 || results[p][0].seq < oldest)) oldest = results[p][0].seq;
+      return oldest;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,28 @@
+include = "signoff/hcm_partition.limits.toml"
+design = "designs/hcm_partition.json"
+patience = 3
+
+[files]
+synth = "build/hcm_partition/results/1_synth.v"
+def = "build/hcm_partition/results/6_final.def"
+gds = "build/hcm_partition/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hcm_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hcm_partition.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"

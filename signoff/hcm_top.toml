@@ -1,0 +1,72 @@
+include = "signoff/hcm_top.limits.toml"
+design = "designs/hcm_top.json"
+patience = 4
+
+[files]
+synth = "build/hcm_top/results/1_synth.v"
+def = "build/hcm_top/results/6_final.def"
+gds = "build/hcm_top/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hcm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hcm_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "hcm_partition"
+lef = "build/hcm_top/partition_views/hcm_partition.lef"
+gds = "build/hcm_partition/results/6_final.gds"
+lib = { slow = "build/hcm_top/partition_views/hcm_partition_slow.lib", typical = "build/hcm_top/partition_views/hcm_partition_typ.lib", fast = "build/hcm_top/partition_views/hcm_partition_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "hit_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "trip_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_4"
+load_ff = 15

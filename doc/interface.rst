@@ -110,6 +110,14 @@ leaves after the results of every earlier hit and before those of every
 later hit. A register write to target 7 takes effect in all four partitions.
 Packets execute in acceptance order.
 
+An induction hit accepted at the same edge as a packet, or earlier, counts as
+earlier: it is routed with the ranges and written into the banks with the
+window from before the packet. The top holds every stream from the edge after
+the packet's acceptance, and a write takes effect in a partition no earlier
+than one edge after the packet leaves the partition input register, so the
+induction hit that shares the packet's edge has passed its range and window
+stages by then.
+
 
 Output word
 -----------
@@ -355,17 +363,23 @@ Results are exact, and the model predicts them, when the hit finder keeps
 to this rule:
 
 * a time base ``T`` rises by at most one tick per cycle and never falls;
-* every hit accepted at edge e has a tick within 128 ticks of ``T(e)``,
+* every hit accepted at edge e has a tick within 32 ticks of ``T(e)``,
   modulo 2^14;
 * the ticks of the collection hits of one partition never fall (modulo the
-  wrap);
-* each partition receives at most 64 hits of each induction plane in any
-  128 cycles.
+  wrap), and ``T`` rises by at most 32 ticks between two successive
+  collection hits of one partition;
+* each partition receives at most 32 hits of each induction plane in any
+  64 cycles.
 
-Under this rule every entry that a later probe could match lies within
-three bucket pairs of ``n``, so the scrub never removes it, and no entry
-outlives a wrap of the tick. Hits outside the rule are accepted and
-processed, but their results are free.
+Under this rule ``n`` moves by at most one bucket pair per start and at most
+once in 64 cycles, so each bank has at least 32 idle port-A cycles to finish
+the scrub of a group before ``n`` moves again. Every entry that a later probe
+could match lies within two bucket pairs of ``n``, so the scrub never removes
+it, and every group is scrubbed once per 1,024 ticks, so no entry outlives a
+wrap of the tick. Note that a partition must receive collection hits while
+``T`` advances: one that only receives induction hits keeps ``n`` and would
+keep stale entries. Hits outside the rule are accepted and processed, but
+their results are free.
 
 
 Reset

@@ -3,7 +3,7 @@ design = "designs/hcm_partition.json"
 patience = 3
 
 [files]
-synth = "build/hcm_partition/results/1_synth.v"
+synth = "build/hcm_partition/synth/hcm_partition.v"
 def = "build/hcm_partition/results/6_final.def"
 gds = "build/hcm_partition/results/6_final.gds"
 
@@ -26,3 +26,22 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+
+# PORT BUDGETS
+# The partition's own limits: every port gets the share of the period that
+# the partition budgets give the top, in each mode.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 15

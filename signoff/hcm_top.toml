@@ -3,7 +3,7 @@ design = "designs/hcm_top.json"
 patience = 4
 
 [files]
-synth = "build/hcm_top/results/1_synth.v"
+synth = "build/hcm_top/synth/hcm_top.v"
 def = "build/hcm_top/results/6_final.def"
 gds = "build/hcm_top/results/6_final.gds"
 

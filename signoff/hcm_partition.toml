@@ -2,9 +2,12 @@ include = "signoff/hcm_partition.limits.toml"
 design = "designs/hcm_partition.json"
 patience = 3
 
+[vars]
+layout = "build/hcm_partition/results/6_final.def"
+
 [files]
 synth = "build/hcm_partition/synth/hcm_partition.v"
-def = "build/hcm_partition/results/6_final.def"
+def = "$layout"
 gds = "build/hcm_partition/results/6_final.gds"
 
 [[mode]]

@@ -2,9 +2,12 @@ include = "signoff/hcm_top.limits.toml"
 design = "designs/hcm_top.json"
 patience = 4
 
+[vars]
+layout = "build/hcm_top/results/6_final.def"
+
 [files]
 synth = "build/hcm_top/synth/hcm_top.v"
-def = "build/hcm_top/results/6_final.def"
+def = "$layout"
 gds = "build/hcm_top/results/6_final.gds"
 
 [[mode]]

@@ -1,0 +1,29 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+export PROJECT_ROOT := $(CURDIR)
+BUILD := build
+
+# Tool bindings and stage recipes
+-include tools/flow.mk
+
+# Fragments by subject
+-include mk/bench.mk
+-include mk/model.mk
+-include mk/flow_partition.mk
+-include mk/flow_top.mk
+-include mk/signoff.mk
+
+.PHONY: help ci
+
+help:
+	@echo "make ci                 checks that run on every landing"
+	@echo "make bench              every testbench run on the RTL"
+	@echo "make bench-one-lane     latency runs on a one-lane build"
+	@echo "make model              protocol model checks (outside CI)"
+	@echo "make place-partition    partition through global placement"
+	@echo "make place-top          top through global placement"
+	@echo "make signoff            every level to GDS and sign-off (outside CI)"
+
+ci:
+	bash scripts/ci_steps.sh

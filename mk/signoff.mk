@@ -1,0 +1,23 @@
+# SIGN-OFF
+SIGNOFF_THREADS ?= 8
+
+.PHONY: early-partition function-partition function-top
+
+early-partition: $(PART_RESULTS)/3_place.def
+	signoff run signoff/hcm_partition.toml -j $(SIGNOFF_THREADS) --early $< --out $(BUILD)/signoff_early/hcm_partition
+
+function-partition:
+	signoff run signoff/hcm_partition.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_function/hcm_partition
+
+function-top:
+	signoff run signoff/hcm_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_function/hcm_top
+
+# Placement, macros and supplies of the placed partition, by the sign-off
+# command's own layout checks.
+.PHONY: layout-partition layout-top
+
+layout-partition: $(PART_RESULTS)/3_place.def
+	signoff run signoff/hcm_partition.toml -j $(SIGNOFF_THREADS) --only placement,macros,grid -D layout=$< --out $(BUILD)/signoff_layout/hcm_partition
+
+layout-top: $(TOP_PLACED)
+	signoff run signoff/hcm_top.toml -j $(SIGNOFF_THREADS) --only macros,grid -D layout=$< --out $(BUILD)/signoff_layout/hcm_top

@@ -1,0 +1,50 @@
+#!/bin/bash
+# Runs the landing checks one after another and counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local started=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED in $((SECONDS - started)) s"
+  fi
+  tail -n 15 "build/ci/$name.log"
+}
+
+# FUNCTION
+step partition-function signoff run signoff/hcm_partition.toml -j 8 --only lock,design,bench,mutants --out build/ci/signoff_partition
+step top-function signoff run signoff/hcm_top.toml -j 8 --only lock,design,bench,mutants --out build/ci/signoff_top
+
+# PARTITION FLOW
+step partition-place make place-partition
+step partition-floorplan-check make check-floorplan-partition
+step partition-floorplan-check-fails make check-floorplan-partition-bad
+step partition-eqcheck make eqcheck-partition
+step partition-layout make layout-partition
+
+# TOP FLOW
+step top-place make place-top
+step top-layout make layout-top
+
+# EARLY SIGN-OFF
+step partition-early make early-partition
+step top-early make early-top
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+  exit 1
+fi

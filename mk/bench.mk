@@ -12,19 +12,22 @@ BENCH_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(SRAM_VERILOG)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                 tb/cells/sg13g2_slgcp_1.sv
 BENCH_FILES := model/hcm_model.sv tb/hcm_tb_pkg.sv tb/hcm_port_checks.sv tb/hcm_tb.sv
+PARTITION_BENCH_FILES := model/hcm_model.sv tb/hcm_partition_tb.sv
 
 BENCH_RUNS := test=workload test=burst test=conflict test=backpressure test=config test=edges \
               test=lead test=malformed test=reset test=random,seed=1 test=random,seed=2 test=random,seed=3
 BENCH_ONE_LANE_RUNS := test=workload test=burst test=lead
+PARTITION_BENCH_RUNS := test=behind test=readback test=credits
 
 BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-                         -DFUNCTIONAL --x-initial unique --x-assign unique --top-module hcm_tb \
+                         -DFUNCTIONAL --x-initial unique --x-assign unique \
                          -j $(BENCH_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
+# Arguments: folder, extra flags, top module, bench files
 define bench_build
 	mkdir -p $(1)
-	verilator $(BENCH_VERILATOR_FLAGS) $(2) --Mdir $(1)/obj -o bench \
-	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
+	verilator $(BENCH_VERILATOR_FLAGS) $(2) --top-module $(3) --Mdir $(1)/obj -o bench \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(4) > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 endef
 
 # Each run name turns into plusargs (test=random,seed=2 becomes +test=random +seed=2), period last
@@ -46,14 +49,18 @@ define bench_runs
 	exit $$failed
 endef
 
-.PHONY: bench bench-build bench-one-lane
+.PHONY: bench bench-build bench-one-lane bench-partition
 
 bench-build:
-	$(call bench_build,$(BENCH_BUILD)/two_lane,)
+	$(call bench_build,$(BENCH_BUILD)/two_lane,,hcm_tb,$(BENCH_FILES))
 
 bench: bench-build
 	$(call bench_runs,$(BENCH_BUILD)/two_lane,$(BENCH_RUNS))
 
 bench-one-lane:
-	$(call bench_build,$(BENCH_BUILD)/one_lane,+define+HCM_ONE_LANE)
+	$(call bench_build,$(BENCH_BUILD)/one_lane,+define+HCM_ONE_LANE,hcm_tb,$(BENCH_FILES))
 	$(call bench_runs,$(BENCH_BUILD)/one_lane,$(BENCH_ONE_LANE_RUNS))
+
+bench-partition:
+	$(call bench_build,$(BENCH_BUILD)/partition,,hcm_partition_tb,$(PARTITION_BENCH_FILES))
+	$(call bench_runs,$(BENCH_BUILD)/partition,$(PARTITION_BENCH_RUNS))

@@ -159,6 +159,9 @@ package hcm_model;
     longint induction_edges[PARTITIONS][2][$];
     logic [13:0] last_tick[PARTITIONS];
     bit have_tick[PARTITIONS];
+    longint time_base;                         // hit finder's T, never wraps
+    bit time_known;
+    longint last_time[PARTITIONS];             // T at the last collection hit
 
     function new(int lanes);
       this.lanes = lanes;
@@ -193,9 +196,11 @@ package hcm_model;
         last_start[p] = 0;
         last_gap[p] = 0;
         have_tick[p] = 0;
+        last_time[p] = 0;
         results[p].delete();
       end
       foreach (bank[p, plane, b, s]) bank[p][plane][b][s] = '0;
+      time_known = 0;
       drop_count = 0;
       top_errors = 0;
       writes.delete();
@@ -211,6 +216,7 @@ package hcm_model;
     function void violation(string text);
       violations++;
       last_violation = text;
+      if (violations <= 5) $display("time-order rule broken at edge %0d: %s", now + 1, text);
     endfunction
 
     function void count_drop();
@@ -229,12 +235,23 @@ package hcm_model;
       return mask;
     endfunction
 
-    // Induction hits that partition p took in the 127 edges before at
+    // Induction hits that partition p took in the 63 edges before at
     function int induction_load(int plane, int partition, longint at);
       int count = 0;
       foreach (induction_edges[partition][plane][i])
-        if (induction_edges[partition][plane][i] > at - 128) count++;
+        if (induction_edges[partition][plane][i] > at - 64) count++;
       return count;
+    endfunction
+
+    function void set_time(longint value);
+      time_base = value;
+      time_known = 1;
+    endfunction
+
+    function void check_tick(string what, logic [13:0] tick);
+      logic [13:0] distance = tick - 14'(time_base);
+      if (time_known && int'(distance) > 32 && int'(distance) < 16384 - 32)
+        violation($sformatf("%s tick %0d is over 32 ticks from T = %0d", what, tick, 14'(time_base)));
     endfunction
 
     // INDUCTION HITS
@@ -250,15 +267,16 @@ package hcm_model;
         count_drop();
         return;
       end
+      check_tick((plane == 0) ? "U hit" : "V hit", tick);
 
       for (int p = 0; p < PARTITIONS; p++) begin
         if (!in_range(plane, p, wire_number)) continue;
 
-        while (induction_edges[p][plane].size() > 0 && induction_edges[p][plane][0] <= at - 128)
+        while (induction_edges[p][plane].size() > 0 && induction_edges[p][plane][0] <= at - 64)
           void'(induction_edges[p][plane].pop_front());
         induction_edges[p][plane].push_back(at);
-        if (induction_edges[p][plane].size() > 64)
-          violation($sformatf("partition %0d took over 64 hits of plane %0d in 128 cycles", p, plane));
+        if (induction_edges[p][plane].size() > 32)
+          violation($sformatf("partition %0d took over 32 hits of plane %0d in 64 cycles", p, plane));
 
         writes.push_back('{at + 5, p, plane, wire_number[0] ^ bucket[0], {wire_number[5:1], bucket[3:1]}, entry});
         if (int'(tick[5:0]) + int'(window_lo[p]) + int'(window_hi[p]) >= 64)
@@ -306,11 +324,15 @@ package hcm_model;
       job.threshold = threshold[p];
       job.free = 0;
 
+      check_tick("collection hit", job.tick);
       if (have_tick[p]) begin
         delta = job.tick - last_tick[p];
         if (delta[13]) violation($sformatf("collection tick of partition %0d fell from %0d to %0d", p, last_tick[p], job.tick));
+        if (time_known && time_base - last_time[p] > 32)
+          violation($sformatf("T rose by %0d ticks between two collection hits of partition %0d", time_base - last_time[p], p));
       end
       last_tick[p] = job.tick;
+      last_time[p] = time_base;
       have_tick[p] = 1;
 
       for (int j = 0; j < 4; j++) begin

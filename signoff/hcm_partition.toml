@@ -48,3 +48,8 @@ input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+[[extra_bench]]
+top = "hcm_partition_tb"
+files = ["model/hcm_model.sv", "tb/hcm_partition_tb.sv"]
+plusargs = ["+test=behind", "+test=readback", "+test=credits"]

@@ -1,5 +1,5 @@
-Partition budgets
-=================
+Sambava-HCM partition port budgets
+==================================
 
 The hardened partition ``hcm_partition`` is timed on its own, four times over
 at the top, against the port budgets below. Its north pins meet the station

@@ -8,9 +8,10 @@ faults shown by a concrete case. Every finding was checked against the plan
 and the kit views, and the plan or the interface specification now carries
 its fix. A second review of the fixed plan found one more case, listed last.
 
-None of the tests and runs named below has been run yet. Their outcomes are
-added as they run. Tests are runs of the top-level testbench, named by their
-``test`` setting.
+Tests are runs of the top-level testbench, named by their ``test`` setting.
+Outcomes are those of commit 4c2229a: every bench run named here passes on
+the RTL, in the simulator and in sign-off's bench check. Runs that need a
+routed layout have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +31,8 @@ added as they run. Tests are runs of the top-level testbench, named by their
        through the other bank in the same cycle. The probe reads the bucket
        of the collection tick plus ``WINDOW_HI``, and the full window fits
        in a bucket. The bypass compares both writes.
-     - test=bucket, pairs on both sides of bucket edges and at the tick wrap
-       (not run yet)
+     - test=edges, pairs on both sides of bucket edges and at the tick wrap
+       (passes)
    * - Collection hits on wires 10, 11 and 12, accepted at cycles 0, 1 and
        2, all go to partition 0, which starts one hit every four cycles.
        Their latencies are 21, 24 and 27, and eight queued hits reach 42.
@@ -40,7 +41,7 @@ added as they run. Tests are runs of the top-level testbench, named by their
        at once. ``hit_c_ready`` comes from a registered flag per partition,
        selected by the wire bits of the offered word (a feedthrough with
        1.46 ns inside the block).
-     - test=burst, latency of each full-list hit (not run yet)
+     - test=burst, latency of each full-list hit (passes, 19 cycles)
    * - With ``trip_ready`` low for 2,000 cycles, insertion goes on and the
        512 U slots of each partition are rewritten about four times. Waiting
        collection hits keep about 2% of their partners and leave as no
@@ -48,8 +49,7 @@ added as they run. Tests are runs of the top-level testbench, named by their
      - serious
      - ``hit_u_ready`` and ``hit_v_ready`` go low after the collection
        stream refuses an offered word.
-     - test=backpressure, results equal to the model hit for hit (not run
-       yet)
+     - test=backpressure, results equal to the model hit for hit (passes)
    * - After reset the partitions clear their banks for 256 cycles, but the
        top ready outputs were not held low. A U hit offered in the first
        cycle after reset is lost or wiped, while its collection partner goes
@@ -58,7 +58,7 @@ added as they run. Tests are runs of the top-level testbench, named by their
      - All ``hit_*_ready`` stay low until every partition reports cleared,
        and the credits are returned only after the clear.
      - test=reset, hits offered through reset and the clear, and an access
-       in the first cycle after it (not run yet)
+       in the first cycle after it (passes)
    * - A U hit at tick 100 in a quiet slot matches a collection hit at tick
        101 one wrap of the 14-bit tick later, or makes a true match
        ambiguous.
@@ -66,8 +66,8 @@ added as they run. Tests are runs of the top-level testbench, named by their
      - A scrub on idle port-A cycles rewrites slot group ``(n + 4) mod 8``
        as invalid. The interface specification states the time-order rule
        and which induction hits a probe sees.
-     - test=bucket across a wrap with a planted stale entry, and test=random
-       (not run yet)
+     - test=edges across a wrap with a planted stale entry, and test=random
+       (passes; the scrub of each bank is not yet caught by a mutant test)
    * - The die was too short for its stack. South band, partition and north
        band made 75 + 1,120 + 75 = 1,270 um against a 1,258 um die, before
        any core margin.
@@ -75,8 +75,9 @@ added as they run. Tests are runs of the top-level testbench, named by their
      - Partitions of 1,600 x 1,075 um and a 6,525 x 1,305 um die (5:1),
        worked out from the stack with 97.5 um bands and 17.5 um core
        margins.
-     - make check-floorplan-partition, and the first top-level placement
-       (not run yet)
+     - make check-floorplan-partition and the first top-level placement
+       (both pass: partition 1,516.8 x 1,008.44 um, strip 6,192.2 x
+       1,238.44 um, channels 29.76 um)
    * - With ``LANES`` = 1 each table word is held two cycles, so the last
        candidate and all later stages come four cycles later. The 15-cycle
        partition allowance then gave 25 cycles in total.
@@ -84,20 +85,20 @@ added as they run. Tests are runs of the top-level testbench, named by their
      - The partition takes 13 cycles with two lanes and 17 with one (19 and
        23 in total). The result is written straight into its FIFO.
      - test=workload with two lanes in sign-off, and make bench-one-lane
-       (not run yet)
+       (both pass: 19 and 23 cycles)
    * - Four partition-0 results wait in the merge while ``trip_ready`` is
        low. A partition-3 readback enters merge FIFO 3, and round robin sends
        it out between them.
      - minor
      - A packet executes only when all earlier results have left on
        ``trip``, and the streams reopen only when it is complete.
-     - test=config, a readback under output backpressure (not run yet)
+     - test=config, a readback under output backpressure (passes)
    * - A table word does not fit one readback word, because 64 data bits and
        a kind field exceed 64 bits.
      - minor
      - A table word is read back as two words of 32 data bits, each marked
        with its half.
-     - test=config, load and readback of each table word (not run yet)
+     - test=config, load and readback of each table word (passes)
    * - Only the synchronizer was bypassed in ``scan_mode``. The pipelined
        reset stages, once scanned, would drive the partition resets from
        shift data.
@@ -127,7 +128,28 @@ added as they run. Tests are runs of the top-level testbench, named by their
        FIFOs hold eight, so an accepted hit passes the banks at once and
        never waits for the packer.
      - test=backpressure, with collection hits stopped and U hits going on
-       under a full result FIFO, and make model (not run yet)
+       under a full result FIFO (passes), and make model (passes)
+
+   * - Protocol model. A register write and a U hit are accepted at the same
+       edge. The write can take effect before the U hit is routed or
+       written, so the hit uses the new range or window although it was not
+       accepted after the packet.
+     - serious
+     - An induction hit at the packet's edge counts as earlier, and a write
+       takes effect in a partition no earlier than one edge after the packet
+       leaves the partition input register.
+     - make model, and test=config with a U hit at the same edge as a range
+       write and as a window write (passes)
+   * - Bench. A partition that receives only induction hits keeps its
+       bucket pair ``n``, so the scrub keeps clearing one group and stale
+       entries in the others outlive a wrap. A collection tick that jumps by
+       more than a bucket pair skips a group.
+     - serious
+     - The time-order rule now requires collection hits in every partition
+       as the time base advances (at most 32 ticks between two), hits within
+       32 ticks of the time base, and at most 32 induction hits per plane
+       and partition in 64 cycles, so the scrub finishes each group.
+     - test=edges and test=random under the new rule (passes)
 
 The readers also checked these points and found them sound. The runs that
 watch them are given where there is one.

@@ -472,5 +472,20 @@ The values for each port are in *Sambava-HCM partition port budgets*.
 Status
 ------
 
-No synthesis or placement has run yet. Sizes and figures marked estimate
-are replaced by the first synthesis and placement.
+The first synthesis gave 8,290 cells (175,169 um2) for the partition and
+4,729 for the top's own logic, about half of the estimates above. With so few
+cells the bank row, not the cell area, sets the partition width. The
+partition is therefore 1,516.8 x 1,008.44 um, the narrowest outline that
+holds two banks and their 100 um gap, at 51.2% utilization at floorplan with
+the scan flops in. The strip is 6,192.2 x 1,238.44 um, with channels of
+29.76 um and bands of about 97 um. The derivation is in *Sambava-HCM
+partition port budgets*, section "Partition outline", and the counts are in
+the run record *Sizing at the first synthesis*.
+
+The table is placed against the west core edge of the middle band and not at
+its centre, so that each lane sits whole in the open band east of it (run
+record *Partition placement: where the table goes*).
+
+The floorplan table above keeps the estimates of the plan. Both levels are
+placed. Clock trees, routing and sign-off are not done yet, and the RTL is
+not frozen.

@@ -6,6 +6,7 @@ BUILD := build
 
 # Tool bindings and stage recipes
 -include tools/flow.mk
+-include tools/sim.mk
 
 # Fragments by subject
 -include mk/bench.mk

@@ -28,6 +28,10 @@ step() {
 step partition-function signoff run signoff/hcm_partition.toml -j 8 --only lock,design,bench,mutants --out build/ci/signoff_partition
 step top-function signoff run signoff/hcm_top.toml -j 8 --only lock,design,bench,mutants --out build/ci/signoff_top
 
+# FOUR-STATE RESET CHECK
+step reset-xcheck make xcheck
+step reset-xcheck-fails make xcheck-bad
+
 # PARTITION FLOW
 step partition-place make place-partition
 step partition-floorplan-check make check-floorplan-partition

@@ -43,14 +43,16 @@ Closed in this pass:
 - protocol models (`make model`, outside CI);
 - reference model and self-checking testbench, twelve runs, passing on the
   RTL, with mutants in CI;
-- both levels synthesized and placed at 8.51 ns.
+- both levels synthesized and placed at 8.51 ns, the placed partition
+  proved equal to its RTL;
+- the four-state check that no control output is unknown after reset
+  (`make xcheck`).
 
 Open:
 
 - clock trees, routing, GDS, views and every sign-off check that needs a
   layout (listed in `signoff/pending`);
-- flat timing across both levels, the scan shift simulation and the
-  four-state check after reset;
+- flat timing across both levels and the scan shift simulation;
 - coverage in CI and RTL freeze.
 
 ## Use

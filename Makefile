@@ -7,6 +7,7 @@ BUILD := build
 # Tool bindings and stage recipes
 -include tools/flow.mk
 -include tools/sim.mk
+-include tools/scan.mk
 
 # Fragments by subject
 -include mk/bench.mk

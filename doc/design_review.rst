@@ -105,7 +105,8 @@ routed layout have not been run yet.
      - minor
      - All reset stages are bypassed in ``scan_mode``.
      - the four-state simulation after reset, make xcheck (passes), and the
-       scan shift simulation through each chain (not written yet)
+       scan shift simulation through each chain of the placed netlists,
+       make scan-shift (passes, 3,013 and 3,017 flops a chain)
    * - The plan took its 1.05 ns SRAM hold from the table ``A_BM`` pins. The
        bank ``B_ADDR`` hold is 0.94 to 1.02 ns at 0.1 to 0.2 ns clock slew
        and 1.38 ns at the largest slew, and the clock offset shrinks at the

@@ -43,6 +43,10 @@ step partition-layout make layout-partition
 step top-place make place-top
 step top-layout make layout-top
 
+# SCAN SHIFT THROUGH BOTH LEVELS
+step scan-shift make scan-shift
+step scan-shift-fails make scan-shift-bad
+
 # EARLY SIGN-OFF
 step partition-early make early-partition
 step top-early make early-top

@@ -46,13 +46,14 @@ Closed in this pass:
 - both levels synthesized and placed at 8.51 ns, the placed partition
   proved equal to its RTL;
 - the four-state check that no control output is unknown after reset
-  (`make xcheck`).
+  (`make xcheck`), and the scan shift simulation through all four chains of
+  the placed netlists of both levels (`make scan-shift`).
 
 Open:
 
 - clock trees, routing, GDS, views and every sign-off check that needs a
   layout (listed in `signoff/pending`);
-- flat timing across both levels and the scan shift simulation;
+- flat timing across both levels;
 - coverage in CI and RTL freeze.
 
 ## Use

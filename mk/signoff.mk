@@ -7,10 +7,10 @@ early-partition: $(PART_RESULTS)/3_place.def
 	signoff run signoff/hcm_partition.toml -j $(SIGNOFF_THREADS) --early $< --out $(BUILD)/signoff_early/hcm_partition
 
 function-partition:
-	signoff run signoff/hcm_partition.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_function/hcm_partition
+	signoff run signoff/hcm_partition.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function/hcm_partition
 
 function-top:
-	signoff run signoff/hcm_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_function/hcm_top
+	signoff run signoff/hcm_top.toml -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function/hcm_top
 
 # Placement, macros and supplies of the placed partition, by the sign-off
 # command's own layout checks.

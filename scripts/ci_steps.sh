@@ -25,8 +25,8 @@ step() {
 }
 
 # FUNCTION
-step partition-function signoff run signoff/hcm_partition.toml -j 8 --only lock,design,bench,mutants --out build/ci/signoff_partition
-step top-function signoff run signoff/hcm_top.toml -j 8 --only lock,design,bench,mutants --out build/ci/signoff_top
+step partition-function signoff run signoff/hcm_partition.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_partition
+step top-function signoff run signoff/hcm_top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
 # FOUR-STATE RESET CHECK
 step reset-xcheck make xcheck

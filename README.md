@@ -42,7 +42,7 @@ Closed in this pass:
   budgets (`doc/budgets.rst`) and the review table (`doc/design_review.rst`);
 - protocol models (`make model`, outside CI);
 - reference model and self-checking testbench, twelve runs, passing on the
-  RTL, with mutants in CI;
+  RTL, with coverage and mutants in CI;
 - both levels synthesized and placed at 8.51 ns, the placed partition
   proved equal to its RTL;
 - the four-state check that no control output is unknown after reset
@@ -54,7 +54,7 @@ Open:
 - clock trees, routing, GDS, views and every sign-off check that needs a
   layout (listed in `signoff/pending`);
 - flat timing across both levels;
-- coverage in CI and RTL freeze.
+- RTL freeze.
 
 ## Use
 

@@ -45,6 +45,7 @@
       "rtl/top/hcm_top.sv",
       "model/hcm_model.sv",
       "tb/hcm_tb_pkg.sv",
+      "tb/hcm_tb_clock_reset.sv",
       "tb/hcm_port_checks.sv",
       "tb/hcm_tb.sv"
     ],

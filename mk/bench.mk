@@ -11,13 +11,13 @@ BENCH_MODELS := $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                 $(SRAM_VERILOG)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                 tb/cells/sg13g2_slgcp_1.sv
-BENCH_FILES := model/hcm_model.sv tb/hcm_tb_pkg.sv tb/hcm_port_checks.sv tb/hcm_tb.sv
-PARTITION_BENCH_FILES := model/hcm_model.sv tb/hcm_partition_tb.sv
+BENCH_FILES := model/hcm_model.sv tb/hcm_tb_pkg.sv tb/hcm_tb_clock_reset.sv tb/hcm_port_checks.sv tb/hcm_tb.sv
+PARTITION_BENCH_FILES := model/hcm_model.sv tb/hcm_tb_clock_reset.sv tb/hcm_partition_tb.sv
 
 BENCH_RUNS := test=workload test=burst test=conflict test=backpressure test=config test=edges \
               test=lead test=malformed test=reset test=random,seed=1 test=random,seed=2 test=random,seed=3
 BENCH_ONE_LANE_RUNS := test=workload test=burst test=lead
-PARTITION_BENCH_RUNS := test=behind test=readback test=credits
+PARTITION_BENCH_RUNS := test=behind test=readback test=credits test=scrub test=bypass
 
 BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                          -DFUNCTIONAL --x-initial unique --x-assign unique \

@@ -12,6 +12,7 @@ PART_STAGES := 2_1_floorplan 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_p
 PART_DEFS := $(foreach stage,$(PART_STAGES),$(PART_RESULTS)/$(stage).def)
 
 .PHONY: synth-partition place-partition check-floorplan-partition check-floorplan-partition-bad eqcheck-partition
+.PHONY: route-partition views-partition
 
 # SYNTHESIS
 synth-partition: $(PART_NETLIST)
@@ -61,3 +62,57 @@ check-floorplan-partition-bad: $(PART_RESULTS)/2_floorplan.def $(PART_RESULTS)/3
 # EQUIVALENCE
 eqcheck-partition: $(PART_RESULTS)/3_place.odb $(PART_NETLIST)
 	$(call equivalence,hcm_partition,$(PART_SOURCES),$(PART_RESULTS)/3_place.odb,$(PART_BUILD)/synth/stages,$(PART_BUILD)/equivalence,$(EQUIVALENCE_JOBS)/hcm_partition.yaml,scan_out)
+
+# CLOCK TREE AND ROUTING
+# Each stage is remade only when its inputs change. The placement results come
+# from place-partition, which leaves 3_place untouched when nothing of it
+# changed.
+PART_ROUTE_CONFIG := flow/hcm_partition/route.mk
+PART_FINAL := $(foreach ext,odb def v spef gds,$(PART_RESULTS)/6_final.$(ext))
+
+route-partition: place-partition
+	$(MAKE) --no-print-directory $(PART_FINAL)
+	$(call route-summary,$(PART_BUILD)) | tee $(PART_REPORTS)/route_summary.txt
+
+$(PART_RESULTS)/3_place.sdc: $(PART_RESULTS)/2_floorplan.sdc
+	cp $< $@
+
+$(PART_RESULTS)/4_cts.odb: $(PART_RESULTS)/3_place.odb $(PART_RESULTS)/3_place.sdc $(PART_ROUTE_CONFIG) \
+  flow/scripts/partition_cts.tcl $(PART_SDC)
+	$(call flow-stages,$(PART_ROUTE_CONFIG),$(PART_BUILD),do-cts)
+
+$(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb flow/scripts/partition_route.tcl flow/scripts/partition_layers.tcl
+	$(call flow-stages,$(PART_ROUTE_CONFIG),$(PART_BUILD),do-5_1_grt)
+
+$(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb
+	$(call flow-stages,$(PART_ROUTE_CONFIG),$(PART_BUILD),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb
+	$(call flow-stages,$(PART_ROUTE_CONFIG),$(PART_BUILD),do-finish)
+
+$(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef: $(PART_RESULTS)/6_final.odb ;
+
+$(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.def
+	$(call flow-stages,$(PART_ROUTE_CONFIG),$(PART_BUILD),do-gds)
+
+# VIEWS
+# Each corner is written in a session of its own, from the final database and
+# a copy of the SDC without its driving cells. With several corners loaded the
+# fast view takes the slow clock-to-output, and a driving cell on the clock
+# port would be counted into every arc.
+PART_VIEWS := $(PART_BUILD)/views
+PART_VIEW_WORK := $(PART_VIEWS)/work
+PART_VIEW_FILES := $(PART_VIEWS)/hcm_partition.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/hcm_partition_$(corner).lib)
+
+views-partition: $(PART_VIEW_FILES)
+
+$(PART_VIEW_FILES) &: $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(PART_SDC)
+	rm -rf $(PART_VIEW_WORK) && mkdir -p $(PART_VIEW_WORK)/results
+	cp $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(PART_VIEW_WORK)/results/
+	grep -v "^set_driving_cell" $(PART_SDC) > $(PART_VIEW_WORK)/results/6_final.sdc
+	for corner in slow typ fast; do \
+	  $(call flow-stages,$(PART_ROUTE_CONFIG),$(PART_VIEW_WORK),CORNERS=$$corner do-generate_abstract) > $(PART_VIEW_WORK)/$$corner.log 2>&1 \
+	    || { tail -20 $(PART_VIEW_WORK)/$$corner.log; exit 1; }; \
+	  cp $(PART_VIEW_WORK)/results/hcm_partition_$$corner.lib $(PART_VIEWS)/; \
+	done
+	cp $(PART_VIEW_WORK)/results/hcm_partition.lef $(PART_VIEWS)/

@@ -28,3 +28,8 @@ export SETUP_SLACK_MARGIN = 0.0
 export PRE_GLOBAL_ROUTE_TCL = $(HCM_SCRIPTS)/partition_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HCM_SCRIPTS)/partition_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# DETAILED ROUTE AND FILL
+# Plain fill cells only, because the decap cells break Metal1 spacing (M1.b)
+# in the kit's deck.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

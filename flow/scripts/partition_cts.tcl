@@ -17,10 +17,12 @@ proc clock_arrival {pin scene} {
   return [expr {($early + $late) / 2}]
 }
 
+# The output net gets a name of its own, because a netlist reader refuses a
+# cell and a net of the same name.
 proc place_clock_buffer {master name x y input_net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED

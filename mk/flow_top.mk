@@ -6,8 +6,9 @@ TOP_SOURCES := rtl/hcm_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildc
   rtl/partition/hcm_partition.sv
 TOP_SDC := constraints/hcm_top.func.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/hcm_top.v
-TOP_FLOW_SCRIPTS := $(sort $(wildcard flow/scripts/top_*.tcl)) flow/scripts/partition_tracks.tcl \
-  flow/scripts/scan_swap.tcl tools/top_place_repair.tcl
+TOP_ROUTE_SCRIPTS := flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl flow/scripts/top_route.tcl
+TOP_FLOW_SCRIPTS := $(filter-out $(TOP_ROUTE_SCRIPTS),$(sort $(wildcard flow/scripts/top_*.tcl))) \
+  flow/scripts/partition_tracks.tcl flow/scripts/scan_swap.tcl tools/top_place_repair.tcl
 TOP_THREADS := 4
 
 # PARTITION VIEWS
@@ -29,12 +30,35 @@ TOP_PLACED := $(TOP_RESULTS)/3_3_place_gp.def
 # been placed, and go without them before.
 TOP_VIEWS_IF_PLACED := $(if $(PARTITION_DATABASE)$(wildcard $(TOP_VIEW_FILES)),$(TOP_VIEW_FILES))
 
+# ROUTING
+# The stages from the clock tree on read the partition's routed views once
+# they exist, and the placement views before. Both abstracts have the same
+# outline, pins and obstructions, so the placed top stays valid.
+TOP_ROUTE_CONFIG := flow/hcm_top/route.mk
+PARTITION_ROUTED_VIEWS := $(BUILD)/hcm_partition/views
+TOP_ROUTE_VIEWS := $(if $(wildcard $(PARTITION_ROUTED_VIEWS)/hcm_partition.lef),$(PARTITION_ROUTED_VIEWS),$(TOP_VIEWS))
+TOP_ROUTE_VIEW_FILES := $(TOP_ROUTE_VIEWS)/hcm_partition.lef \
+  $(foreach corner,slow typ fast,$(TOP_ROUTE_VIEWS)/hcm_partition_$(corner).lib)
+PARTITION_GDS := $(BUILD)/hcm_partition/results/6_final.gds
+TOP_FINAL := $(addprefix $(TOP_RESULTS)/6_final.,odb def v)
+
+# FLAT TIMING
+# Each level's netlist and parasitics come from its own sign-off run, and the
+# flow's final ones stand in where that run has not been made.
+PARTITION_SIGNOFF := $(BUILD)/signoff/hcm_partition
+TOP_SIGNOFF := $(BUILD)/signoff/hcm_top
+FLAT_TOP_NETLIST = $(firstword $(wildcard $(TOP_SIGNOFF)/layout/final.v) $(TOP_RESULTS)/6_final.v)
+FLAT_PARTITION_NETLIST = $(firstword $(wildcard $(PARTITION_SIGNOFF)/layout/final.v) $(BUILD)/hcm_partition/results/6_final.v)
+FLAT_REPORTS := $(TOP_BUILD)/flat_timing
+FLAT_CORNER_slow := slow_1p08V_125C
+FLAT_CORNER_fast := fast_1p32V_m40C
+
 # EARLY SIGN-OFF
 TOP_EARLY_INPUT = $(if $(wildcard $(TOP_PLACED)),$(TOP_PLACED),$(TOP_NETLIST))
 
 -include tools/top_flow.mk
 
-.PHONY: synth-top partition-views place-top early-top
+.PHONY: synth-top partition-views place-top early-top route-top flat-timing flat-timing-bad
 
 synth-top: $(TOP_NETLIST)
 
@@ -42,6 +66,18 @@ partition-views: $(TOP_VIEW_FILES)
 
 place-top: $(TOP_PLACED) $(TOP_BUILD)/reports/place_timing.txt $(TOP_BUILD)/reports/place_check.txt \
   $(TOP_BUILD)/reports/place.png
+
+route-top: $(TOP_FINAL) $(TOP_RESULTS)/6_final.gds
+
+flat-timing: $(FLAT_REPORTS)/summary.txt
+
+# The fast corner passes in function mode, and must fail once the clock in
+# the top's SDC is cut to 7 ns.
+flat-timing-bad: $(TOP_FINAL)
+	mkdir -p $(FLAT_REPORTS)/bad
+	sed 's/-period 8.51/-period 7.0/' constraints/hcm_top.func.sdc > $(FLAT_REPORTS)/bad/hcm_top.func.sdc
+	! $(call flat-timing-run,func,fast,$(FLAT_REPORTS)/bad/hcm_top.func.sdc,$(FLAT_REPORTS)/bad/func_fast.txt)
+	grep -E "^worst slack max|^FLAT TIMING" $(FLAT_REPORTS)/bad/func_fast.txt
 
 early-top: $(TOP_NETLIST) $(TOP_VIEWS_IF_PLACED)
 	signoff run signoff/hcm_top.toml --early $(TOP_EARLY_INPUT) --out build/signoff_early/hcm_top

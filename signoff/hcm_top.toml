@@ -26,15 +26,28 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "hcm_partition"
-lef = "build/hcm_top/partition_views/hcm_partition.lef"
+lef = "build/hcm_partition/views/hcm_partition.lef"
 gds = "build/hcm_partition/results/6_final.gds"
-lib = { slow = "build/hcm_top/partition_views/hcm_partition_slow.lib", typical = "build/hcm_top/partition_views/hcm_partition_typ.lib", fast = "build/hcm_top/partition_views/hcm_partition_fast.lib" }
+lib = { slow = "build/hcm_partition/views/hcm_partition_slow.lib", typical = "build/hcm_partition/views/hcm_partition_typ.lib", fast = "build/hcm_partition/views/hcm_partition_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0, "u_partition0/scan_in*" = 0 }
+ports = ["scan_in*"]
+stage = "layout"
+reason = "the top's four chain segments are stitched between the scan_in ports and u_partition0 after global placement, so the partition's scan inputs move from those ports to the segment ends; with scan_en low the partition's scan flops take D and never read them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stages"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through the top's two-flop synchronizer, as the specification's reset rules require"
 
 [[timing.port]]
 name = "clk"

@@ -88,7 +88,7 @@ foreach inst $cells {
 # tree as a load of its own.
 if {[llength $inverse]} {
   set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_2] reset_tree_inverse]
-  set net [odb::dbNet_create $block reset_tree_inverse]
+  set net [odb::dbNet_create $block reset_tree_inverse_output]
   [$inverter findITerm Y] connect $net
   foreach iterm $inverse {
     $iterm connect $net
@@ -174,7 +174,7 @@ while {[llength $items] > $fanout} {
     set name "reset_tree_${level}_[incr made]"
     set buffer_master [$db findMaster [lindex $strengths [expr {min($level, 2)}]]]
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_output]
     [$buffer findITerm X] connect $net
     foreach item $group {
       [lindex $item 0] connect $net

@@ -1,0 +1,39 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# CLOCK TREE
+# The trunk is placed by hand along the north band, with a repeater every
+# TOP_TRUNK_STEP um at most. The tree builder works below its taps, and the
+# hook after it evens the top's registers out against the partition
+# insertion that the views state.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_clock_trunk.tcl
+export TOP_TRUNK_STEP = 400
+
+# Leaves of eight sinks keep the fanout limit on the clock too, and the skew
+# bound keeps the builder from trading skew for data slack.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+
+# The hook sources the constraints again once the tree stands, so that the
+# port delays follow the mean register arrival, and only then repairs timing.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts.tcl
+export TOP_SDC = $(PROJECT_ROOT)/constraints/hcm_top.func.sdc
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# GLOBAL ROUTE
+# One hook serves both sides of global routing and repairs antennas itself,
+# so the stock repair is left out.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# DETAILED ROUTE
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/top_route_repair.tcl
+
+# FILL AND GDS
+# Decap cells break M1.b, so only plain fill goes into the rows.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+PARTITION_GDS ?= $(PROJECT_ROOT)/build/hcm_partition/results/6_final.gds
+export ADDITIONAL_GDS = $(PARTITION_GDS)

@@ -1,0 +1,168 @@
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+# Midpoint of the early and late arrival of a rising clock at a pin.
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 [get_pins $pin]}
+  if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
+    utl::error FLW 941 "no rising clock arrival at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Latest register clock insertion inside the partition, as its timing view
+# states it, at the clock slew on its pin.
+proc view_insertion {scene slew} {
+  set file [open $::env(PARTITION_VIEWS)/hcm_partition_$scene.lib]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} $text -> template values]} {
+    return 0
+  }
+  set values [split $values ,]
+  if {[llength $values] == 1} {
+    return [lindex $values 0]
+  }
+  regexp [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]*)"\)} $template] $text -> index
+  set index [split $index ,]
+  for {set k 1} {$k < [llength $index] - 1 && [lindex $index $k] < $slew} {incr k} {}
+  set x0 [lindex $index [expr {$k - 1}]]
+  set x1 [lindex $index $k]
+  set y0 [lindex $values [expr {$k - 1}]]
+  set y1 [lindex $values $k]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# Tap that a clock pin hangs from, found by walking up the tree through
+# buffers, inverters and clock gates.
+proc tap_of {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp {^clk_registers(\d)} [$driver getName] -> tap]} {
+      return $tap
+    }
+    set iterm [$driver findITerm [expr {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+  }
+  return ""
+}
+
+# Mean clock arrival of the top's registers under each partition tap, by
+# scene.
+proc top_register_means {} {
+  set groups {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    if {[string match u_partition* $name]} continue
+    set tap [tap_of [sta::sta_to_db_pin $pin]]
+    if {$tap ne ""} {
+      dict lappend groups $tap $name
+    }
+  }
+  set means {}
+  for {set i 0} {$i < 4} {incr i} {
+    dict set means reference $i [lindex [dict get $groups $i] 0]
+  }
+  foreach scene {slow fast} {
+    for {set i 0} {$i < 4} {incr i} {
+      set arrivals [lmap name [dict get $groups $i] {clock_arrival $name $scene}]
+      dict set means $scene $i [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    }
+  }
+  return $means
+}
+
+# Clock arrival at a partition's registers: at its pin plus the view's
+# insertion.
+proc partition_arrival {i scene} {
+  set pin u_partition$i/clk
+  return [expr {[clock_arrival $pin $scene] + [view_insertion $scene [get_property [get_pins $pin] slew_max]]}]
+}
+
+proc report_balance {title means} {
+  puts "clock balance $title"
+  foreach scene {slow fast} {
+    for {set i 0} {$i < 4} {incr i} {
+      set top [dict get $means $scene $i]
+      set partition [partition_arrival $i $scene]
+      puts [format "  %-4s u_partition%d: top registers %.3f ns, partition registers %.3f ns, top later by %.3f ns" \
+        $scene $i $top $partition [expr {$top - $partition}]]
+    }
+  }
+}
+
+set means [top_register_means]
+report_balance "after the tree" $means
+
+# TAP BALANCE
+# Every tap's top registers and partition are brought to the latest of them
+# all at the slow corner, within half a stage, with buffers at the root of
+# the top's tree under that tap or ahead of the partition clock pin. The fast
+# corner follows, because the partition's own tree is made of the same
+# buffers.
+set stage_master sg13g2_buf_4
+set target 0
+for {set i 0} {$i < 4} {incr i} {
+  set target [expr {max($target, [dict get $means slow $i], [partition_arrival $i slow])}]
+}
+for {set i 0} {$i < 4} {incr i} {
+  set reference [dict get $means reference $i]
+  set top [dict get $means slow $i]
+  set stages 0
+  set stage_delay 0.1
+  while {$stages < 16 && $target - $top > $stage_delay / 2} {
+    set before [clock_arrival $reference slow]
+    insert_buffer -buffer_cell $stage_master -net [get_nets clk_registers${i}_output] \
+      -buffer_name clk_registers${i}_delay -net_name clk_registers${i}_delayed
+    estimate_parasitics -placement
+    set stage_delay [expr {[clock_arrival $reference slow] - $before}]
+    set top [expr {$top + $stage_delay}]
+    incr stages
+  }
+  set partition [partition_arrival $i slow]
+  set stage_delay 0.1
+  while {$stages < 32 && $target - $partition > $stage_delay / 2} {
+    set before $partition
+    insert_buffer -buffer_cell $stage_master -load_pins [get_pins u_partition$i/clk] \
+      -buffer_name clk_partition${i}_delay -net_name clk_partition${i}_delayed
+    estimate_parasitics -placement
+    set partition [partition_arrival $i slow]
+    set stage_delay [expr {$partition - $before}]
+    incr stages
+  }
+  puts "tap $i: $stages delay stage(s)"
+}
+detailed_placement
+estimate_parasitics -placement
+report_balance "after the tap balance" [top_register_means]
+
+# PORT BUDGETS
+# The SDC is read again now that the tree stands, so that the port delays
+# count from the mean register arrival.
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# REPORTS
+report_balance "after repair" [top_register_means]
+report_clock_skew
+foreach scene {slow fast} {
+  puts "corner $scene"
+  report_checks -path_delay max -scenes $scene -format end -group_path_count 3
+  report_checks -path_delay min -scenes $scene -format end -group_path_count 3
+}
+report_tns
+report_tns -min
+report_design_area

@@ -1,0 +1,160 @@
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set kit $::env(PLATFORM_DIR)
+set cells [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set memories [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+
+# A missing parasitics file is only a warning to the timer, so every input
+# is looked for first.
+foreach name {FLAT_TOP_NETLIST FLAT_PARTITION_NETLIST FLAT_TOP_SPEF FLAT_PARTITION_SPEF FLAT_SDC} {
+  if {![file exists $::env($name)]} {
+    puts "FLAT TIMING FAIL: no file $::env($name) ($name)"
+    exit 1
+  }
+}
+
+# LIBRARIES AND NETLISTS
+read_liberty $kit/lib/sg13g2_stdcell_$cells.lib
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+  read_liberty $::env(SRAM_DIR)/lib/${macro}_$memories.lib
+}
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design hcm_top
+
+# PARASITICS
+# The antenna diodes are physical cells that the netlist leaves out.
+suppress_message STA 1647
+suppress_message STA 1654
+read_spef $::env(FLAT_TOP_SPEF)
+set partitions {u_partition0 u_partition1 u_partition2 u_partition3}
+foreach partition $partitions {
+  read_spef -path $partition $::env(FLAT_PARTITION_SPEF)
+}
+
+# CONSTRAINTS
+# The port delays count from the mean register arrival once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# WHOLE DESIGN
+puts "flat timing: mode $mode, corner $corner"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -digits 3
+report_checks -path_delay min -digits 3
+set failures 0
+if {[sta::worst_slack_cmd max] < 0} { incr failures }
+if {[sta::worst_slack_cmd min] < 0} { incr failures }
+
+# BUDGETS
+# Both shares count from the mean clock arrival at the partition's own
+# registers. The outside share bounds the arrival at a partition input, the
+# inside share that at a partition output, and an input may change no earlier
+# than the mean arrival, as the partition's hold repair assumed. The shares
+# are those of Sambava-HCM partition port budgets, sections Function mode and
+# Shift mode.
+lassign [dict get {func {2.5 5.76} shift {8.0 31.75}} $mode] outside inside
+
+proc mean_register_clock {partition} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {![string match $partition/* [get_full_name $pin]]} continue
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Worst arrival at the partition edge, read at the cell pins that the
+# boundary net feeds on the far side: inside for an input, outside for an
+# output. It thus carries the wire on both sides of the pin.
+proc edge_arrival {pin direction kind} {
+  set name [get_full_name $pin]
+  if {$direction eq "input"} {
+    set net [get_nets $name]
+  } else {
+    set net [get_nets -of_objects $pin]
+  }
+  set times {}
+  foreach load [get_pins -of_objects $net] {
+    if {[get_property $load direction] ne "input"} continue
+    if {[regexp {^u_partition\d/[^/]+$} [get_full_name $load]]} continue
+    foreach edge {rise fall} {
+      set time [get_property $load arrival_${kind}_$edge]
+      if {$time ne "" && abs($time) < 1e6} {
+        lappend times $time
+      }
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {$kind eq "max" ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times]}]
+}
+
+puts [format "%-34s %-4s %9s %9s %9s %9s" pin dir setup budget hold "hold bud"]
+set checked 0
+set untimed 0
+foreach partition $partitions {
+  set mean [mean_register_clock $partition]
+  puts [format "%s: mean register clock arrival %.3f ns" $partition $mean]
+  foreach pin [get_pins -of_objects [get_cells $partition]] {
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] end] in {clk scan_en scan_mode}} continue
+    set direction [get_property $pin direction]
+    set late [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
+    if {$late eq ""} {
+      incr untimed
+      continue
+    }
+    set setup [get_property $late slack]
+    set late_arrival [edge_arrival $pin $direction max]
+    set early [lindex [find_timing_paths -through $pin -path_delay min -group_path_count 1] 0]
+    if {$early eq ""} {
+      incr untimed
+      continue
+    }
+    set hold [get_property $early slack]
+    set early_arrival [edge_arrival $pin $direction min]
+    incr checked
+    if {$late_arrival eq "" || $early_arrival eq ""} {
+      # A path that meets no cell inside, such as a feedthrough, has no
+      # budget of its own and is held to its flat slack alone.
+      set miss [expr {$setup < 0 || $hold < 0}]
+      if {$miss} {
+        incr failures
+      }
+      puts [format "%-34s %-4s %9.3f %9s %9.3f %9s%s" $name [string range $direction 0 2] $setup -- $hold -- \
+        [expr {$miss ? "  MISS" : ""}]]
+      continue
+    }
+    if {$direction eq "input"} {
+      set budget [expr {$outside - ($late_arrival - $mean)}]
+      set hold_budget [expr {$early_arrival - $mean}]
+    } else {
+      set budget [expr {$inside - ($late_arrival - $mean)}]
+      set hold_budget ""
+    }
+    set miss [expr {$setup < 0 || $hold < 0 || $budget < 0 || ($hold_budget ne "" && $hold_budget < 0)}]
+    if {$miss} {
+      incr failures
+    }
+    puts [format "%-34s %-4s %9.3f %9.3f %9.3f %9s%s" $name [string range $direction 0 2] $setup $budget $hold \
+      [expr {$hold_budget eq "" ? "--" : [format %.3f $hold_budget]}] [expr {$miss ? "  MISS" : ""}]]
+  }
+}
+puts "boundary pins checked: $checked, without a timed path: $untimed"
+
+if {$failures} {
+  puts "FLAT TIMING FAIL: $failures miss(es), mode $mode, corner $corner"
+  exit 1
+}
+puts "FLAT TIMING PASS: mode $mode, corner $corner"

@@ -64,3 +64,5 @@ cp $(6) $(5)/job.yaml
 cd $$(realpath $(5)) && timeout 2400 $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
   grep "Verdict" run.log; exit $$status
 endef
+
+-include tools/route.mk

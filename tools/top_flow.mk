@@ -63,3 +63,63 @@ $(TOP_BUILD)/reports/place_check.txt: $(TOP_PLACED) flow/scripts/top_check_place
 	TOP_DATABASE=$(TOP_RESULTS)/3_3_place_gp.odb timeout 600 $(TOP_PNR) -exit flow/scripts/top_check_place.tcl \
 	  > $@.log 2>&1 || { grep -E '^(cells|scan chain)' $@.log; exit 1; }
 	grep -E '^(cells|scan chain)' $@.log | tee $@
+
+# ROUTING
+# Each stage is a file target of its own, so a change restarts the flow from
+# the stage that it touches. The partition's views and GDS are named by their
+# absolute paths, so that make takes their dates but never runs the
+# partition's own rules for them from here.
+TOP_ROUTE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_ROUTE_CONFIG)) \
+  TOP_BUILD=$(abspath $(TOP_BUILD)) TOP_NETLIST=$(abspath $(TOP_NETLIST)) PARTITION_VIEWS=$(abspath $(TOP_ROUTE_VIEWS)) \
+  PARTITION_GDS=$(abspath $(PARTITION_GDS)) \
+  WORK_HOME=$(abspath $(TOP_BUILD)) RESULTS_DIR=$(abspath $(TOP_RESULTS)) LOG_DIR=$(abspath $(TOP_BUILD))/logs \
+  REPORTS_DIR=$(abspath $(TOP_BUILD))/reports OBJECTS_DIR=$(abspath $(TOP_BUILD))/objects \
+  OPENROAD_EXE=$(TOP_PNR) NUM_CORES=$(TOP_THREADS) \
+  -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc
+
+# $(call top-stage,TARGETS,LOG)
+define top-stage
+timeout $(TOP_TIMEOUT) $(TOP_ROUTE_ORFS) $(1) > $(TOP_BUILD)/logs/$(2) 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(2); exit 1; }
+endef
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_PLACED) $(TOP_ROUTE_CONFIG)
+	$(call top-stage,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,route_3_place.log)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(abspath $(TOP_ROUTE_VIEW_FILES)) $(TOP_SDC) $(TOP_ROUTE_CONFIG) \
+  flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl
+	$(call top-stage,do-4_1_cts do-4_cts,route_4_cts.log)
+	grep -E "^clock trunk|^clock balance|u_partition[0-9]: top" $(TOP_BUILD)/logs/4_1_cts.log
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_route.tcl flow/scripts/top_layers.tcl
+	$(call top-stage,do-5_1_grt,route_5_1_grt.log)
+	grep -E "^partition diodes|GRT-0096|^Total|ANT-0002" $(TOP_BUILD)/logs/5_1_grt.log | tail -6
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb tools/top_route_repair.tcl
+	$(call top-stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route_5_route.log)
+	grep -E "Number of violations|DRT-0199" $(TOP_BUILD)/logs/5_2_route.log | tail -3
+
+$(TOP_FINAL) &: $(TOP_RESULTS)/5_route.odb
+	$(call top-stage,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,route_6_report.log)
+
+# The merge needs the partition's own GDS.
+$(TOP_RESULTS)/6_final.gds: $(TOP_FINAL) $(abspath $(PARTITION_GDS))
+	$(call top-stage,do-gds,route_6_gds.log)
+
+# FLAT TIMING
+# $(call flat-timing-run,MODE,CORNER,SDC,REPORT)
+define flat-timing-run
+( top_spef=$(TOP_SIGNOFF)/parasitics/$(FLAT_CORNER_$(2)).spef; test -f $$top_spef || top_spef=$(TOP_RESULTS)/6_final.spef; \
+  partition_spef=$(PARTITION_SIGNOFF)/parasitics/$(FLAT_CORNER_$(2)).spef; \
+  test -f $$partition_spef || partition_spef=$(BUILD)/hcm_partition/results/6_final.spef; \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) PLATFORM_DIR=$(TOP_KIT) SRAM_DIR=$(TOP_SRAM) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+  FLAT_TOP_SPEF=$$top_spef FLAT_PARTITION_SPEF=$$partition_spef \
+  timeout 900 $(TOP_PNR) -threads $(TOP_THREADS) -exit scripts/flat_timing.tcl > $(4) 2>&1 )
+endef
+
+$(FLAT_REPORTS)/summary.txt: $(TOP_FINAL) scripts/flat_timing.tcl
+	mkdir -p $(FLAT_REPORTS)
+	@status=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call flat-timing-run,$(mode),$(corner),constraints/hcm_top.$(mode).sdc,$(FLAT_REPORTS)/$(mode)_$(corner).txt) || status=1; )) \
+	grep -E "^FLAT TIMING|^boundary" $(FLAT_REPORTS)/*_*.txt > $@.part; cat $@.part; test $$status -eq 0 && mv $@.part $@

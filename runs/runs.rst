@@ -16,10 +16,10 @@ partition-place-2    4c2229a  detailed placement  +0.79    0        -0.60       
 top-place-1          9da5ddb  global placement    +0.39    0        +0.09 (ideal)   not run   --   196,271
 top-place-2          4c2229a  global placement    +0.32    0        +0.29 (slow)    not run   --   --
 partition-route-1    21d3cf4  GDS (flow report)   +1.93    0        --              0         0    242,709
-partition-route-2    081a828  GDS, sign-off       +1.94    0        +0.073          0         0    242,709
-partition-route-3    081a828  GDS, sign-off       +1.94    0        +0.073          0         0    242,709
-top-route-1          --       GDS, sign-off       -0.009   -0.017   met             1         0    --
-top-route-2          --       GDS, sign-off       +0.180   0        +0.059          0         0    --
+partition-route-2    b30e6b9  GDS, sign-off       +1.94    0        +0.073          0         0    242,709
+partition-route-3    b30e6b9  GDS, sign-off       +1.94    0        +0.073          0         0    242,709
+top-route-1          trial    GDS, sign-off       -0.009   -0.017   met             1         0    --
+top-route-2          ef2ff39  GDS, sign-off       +0.180   0        +0.059          0         0    --
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Records:
@@ -30,7 +30,9 @@ Records:
 * Top clock tree and routing
 * Partition route trial: the SRAM clock offset
 * Partition route: from placement to GDS and sign-off
+* Mutant survivors
 
-The partition-route runs used the tree at the commit named with the
-uncommitted flow changes of their record. Their layouts differ only in the
-names of nine clock nets. Run 3 repeats run 2 with the DRC extra rules.
+The route runs of both levels were made from the working tree before their
+flow changes were committed. The commit named is the first that holds those
+changes. The partition-route layouts differ only in the names of nine clock
+nets. Run 3 repeats run 2 with the DRC extra rules.

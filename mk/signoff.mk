@@ -20,4 +20,11 @@ layout-partition: $(PART_RESULTS)/3_place.def
 	signoff run signoff/hcm_partition.toml -j $(SIGNOFF_THREADS) --only placement,macros,grid -D layout=$< --out $(BUILD)/signoff_layout/hcm_partition
 
 layout-top: $(TOP_PLACED)
-	signoff run signoff/hcm_top.toml -j $(SIGNOFF_THREADS) --only macros,grid -D layout=$< --out $(BUILD)/signoff_layout/hcm_top
+	signoff run signoff/hcm_top.toml -j $(SIGNOFF_THREADS) --only macros,grid -D layout=$< -D partition_views=$(TOP_VIEWS) --out $(BUILD)/signoff_layout/hcm_top
+
+# README PICTURE
+.PHONY: picture-top
+
+picture-top: $(TOP_RESULTS)/6_final.gds
+	GDS_FILE=$< PNG_FILE=doc/images/hcm_top_gds.png PNG_WIDTH=1600 \
+	  LAYER_PROPERTIES=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp timeout 600 $(PYTHON_EXE) scripts/gds_picture.py

@@ -131,6 +131,7 @@ package hcm_model;
     logic [11:0] threshold[PARTITIONS];
     logic [15:0] stage[PARTITIONS][4];
     int replay_count[PARTITIONS];
+    bit replay_count_free[PARTITIONS];   // a hit read a table word never written
     int partition_errors[PARTITIONS];
 
     // TABLE AND BANKS
@@ -189,6 +190,7 @@ package hcm_model;
         threshold[p] = 12'd8;
         for (int s = 0; s < 4; s++) stage[p][s] = 16'h0000;
         replay_count[p] = 0;
+        replay_count_free[p] = 0;
         partition_errors[p] = 0;
         ever_started[p] = 0;
         scrub_pair[p] = 3'd0;
@@ -376,6 +378,7 @@ package hcm_model;
       last_gap[p] = (lanes == 1) ? 8 : 4 + replays;
       have_start[p] = 1;
       replay_count[p] = saturate(replay_count[p] + replays);
+      if (job.free) replay_count_free[p] = 1;
 
       job.expect_word = new(seq, at, p, 0);
       job.expect_word.full_list = all_valid;
@@ -494,7 +497,11 @@ package hcm_model;
         end
         OP_REG_READ: begin
           if (!partition_known(address)) partition_errors[p] = saturate(partition_errors[p] + 1);
-          else push_register_readback(at, 3'(p), address, partition_value(p, address));
+          else begin
+            push_register_readback(at, 3'(p), address, partition_value(p, address));
+            // Replays of an undefined table word are undefined too
+            if (address == PART_REPLAY_COUNT && replay_count_free[p]) readbacks[$].mask = {48'hFFFF_FFFF_FFFF, 16'h0000};
+          end
         end
         OP_TABLE_WRITE: begin
           table_data[p][address] = {stage[p][3], stage[p][2], stage[p][1], stage[p][0]};

@@ -4,6 +4,7 @@ patience = 4
 
 [vars]
 layout = "build/hcm_top/results/6_final.def"
+partition_views = "build/hcm_partition/views"
 
 [files]
 synth = "build/hcm_top/synth/hcm_top.v"
@@ -26,9 +27,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "hcm_partition"
-lef = "build/hcm_partition/views/hcm_partition.lef"
+lef = "$partition_views/hcm_partition.lef"
 gds = "build/hcm_partition/results/6_final.gds"
-lib = { slow = "build/hcm_partition/views/hcm_partition_slow.lib", typical = "build/hcm_partition/views/hcm_partition_typ.lib", fast = "build/hcm_partition/views/hcm_partition_fast.lib" }
+lib = { slow = "$partition_views/hcm_partition_slow.lib", typical = "$partition_views/hcm_partition_typ.lib", fast = "$partition_views/hcm_partition_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -10,51 +10,62 @@ result word for every collection hit. One clock runs it at 117.5 MHz
 hash banks, 20 SRAM macros in all, in a 5:1 strip between the hit finder
 (north) and the packer (south).
 
-![Top after global placement](doc/images/hcm_top_place.png)
+![The routed strip](doc/images/hcm_top_gds.png)
 
-The picture shows the top after global placement (run `top-place-2`): the
-four partitions in a row, the north band with the input, routing and station
-logic, and the south band with the stations below the partitions and the merge.
+The picture is the routed and merged GDS of the top (run `top-route-2`,
+drawn by `make picture-top`): four partitions in a row, each with its two U
+banks along the north edge, the wire-pair table against the west side of the
+middle band and the two V banks along the south edge, between the north and
+south bands of the top.
 
 ## Status
 
-This is the trial netlist: full RTL of both levels, the testbench, the
-constraints and both levels placed on the designed floorplan. Clock trees,
-routing, GDS and sign-off are not done yet, so **the design is not signed
-off**. Figures below come from commit `4c2229a` (runs `partition-place-2` and
-`top-place-2` in `runs/runs.rst`, and the bench) unless a row names another.
+**The design is not signed off.** Both levels are routed to GDS and have
+had a whole sign-off run. The partition's run is open on gate simulation and
+on the run record alone; the top's is open on gate simulation, DRC, LVS and
+the checks that wait for the partition (see `signoff/pending`). Figures
+come from the runs named in `runs/runs.rst`, made with the flow of commit
+`ef2ff39` and the RTL of commit `3d7774a` (unchanged since), and from the
+bench at commit `8d51915`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock (slow corner, 1.08 V, 125 C) | 8.51 ns | met after placement with ideal clocks: partition +0.79 ns, top +0.32 ns | `partition-place-2`, `top-place-2` |
+| Clock, slow corner (1.08 V, 125 C), 5% OCV | 8.51 ns | met: setup +1.94 ns (partition), +0.18 ns (top) | `partition-route-3`, `top-route-2` |
+| Hold, fast and slow corners | no violation | +0.073 ns (partition), +0.059 ns (top), fast corner | `partition-route-3`, `top-route-2` |
 | Sustained throughput, two lanes | 1,000 hits per kcycle | 1,000 | bench `test=workload` |
 | Latency of a full-list hit | at most 24 cycles | 19 (two lanes), 23 (one lane) | bench `test=workload`, `make bench-one-lane` |
-| Partition cells (planned 18,000, estimate) | | 8,290 synthesized, 11,359 at floorplan with scan | `make synth-partition` |
+| Static IR drop | 1.5% per level, 3% in all | 0.12% (partition), 1.32% (top) | `partition-route-3`, `top-route-2` |
+| Partition boundary paths, flat timing | positive slack within the budgets | slack positive at both corners; 4 inputs past their 2.5 ns outside share | `make flat-timing` |
+| DRC, LVS, antennas | clean | partition clean; top: 4,096 off-grid Metal1 pin markers on the table SRAM, LVS open | `partition-route-3`, `top-route-2` |
+| Gate-level simulation | every run passes | fails `test=conflict` (replay count) from random starts | both levels |
+| Partition cells (planned 18,000, estimate) | | 8,285 synthesized, 11,952 placed with scan and tree | `partition-route-3` |
 | Top's own cells (planned 14,000, estimate) | | 4,729 synthesized | `make synth-top` |
-| Partition starting utilization | 52% | 51.2% | `partition-place-2` |
+| Partition starting utilization | 52% | 51.2% at floorplan, 51.9% routed | `partition-place-2`, `partition-route-3` |
 | Channels between partitions | at most 30 um | 29.76 um | `top-place-2` |
-| Static IR drop | 3% per rail | not run | |
-| Setup, hold, DRC, LVS, antennas | clean | not run | |
 
-Closed in this pass:
+Closed:
 
 - specification (`doc/interface.rst`), plan (`doc/plan.rst`), partition
   budgets (`doc/budgets.rst`) and the review table (`doc/design_review.rst`);
 - protocol models (`make model`, outside CI);
-- reference model and self-checking testbench, twelve runs, passing on the
-  RTL, with coverage and mutants in CI;
-- both levels synthesized and placed at 8.51 ns, the placed partition
-  proved equal to its RTL;
+- reference model and self-checking testbench (twelve runs at the top, five
+  at the partition), passing on the RTL, with coverage (99% of lines) and
+  mutants in CI;
+- both levels synthesized, placed, routed and streamed to GDS at 8.51 ns, the
+  placed partition proved equal to its RTL in CI;
+- the partition's views (abstract, Liberty at three corners);
 - the four-state check that no control output is unknown after reset
   (`make xcheck`), and the scan shift simulation through all four chains of
   the placed netlists of both levels (`make scan-shift`).
 
-Open:
+Open (each with its figure in `signoff/pending`):
 
-- clock trees, routing, GDS, views and every sign-off check that needs a
-  layout (listed in `signoff/pending`);
-- flat timing across both levels;
-- RTL freeze.
+- gate-level simulation of `test=conflict` from random start states, at both
+  levels: the replay count differs by 8 to 24, cause not found yet;
+- the top's DRC (off-grid Metal1 pins of the table SRAM inside the
+  partition, at y = 557.94 um) and LVS;
+- four partition inputs past their outside budget in flat timing;
+- the run record, `make signoff` from a clean checkout, and RTL freeze.
 
 ## Use
 
@@ -66,6 +77,10 @@ Open:
 | `make model` | the protocol model checks (needs the Debian package rumur) |
 | `make place-partition` | the partition through global placement |
 | `make place-top` | the top through global placement |
+| `make route-partition`, `make views-partition` | the partition to GDS, and its views |
+| `make route-top` | the top to GDS |
+| `make flat-timing` | flat timing across both levels |
+| `make scan-shift`, `make xcheck` | scan shift and four-state reset simulations |
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 the IHP SG13G2 platform, and the tools listed in `tools/README.rst`, which

@@ -116,7 +116,8 @@ routed layout have not been run yet.
        where ``A_DIN`` and ``A_BM`` turn out to be the largest (1.09 ns
        slow). SRAM clock-pin slew stays under 0.2 ns, and hold buffers cover
        the rest.
-     - sign-off hold at both corners, in func and shift (not run yet)
+     - sign-off hold at both corners, in func and shift (passes: +0.073 ns in
+       the partition and +0.059 ns at the top, fast corner)
    * - Second review. ``trip_ready`` is low and the result FIFO of
        partition 0 is full. A collection hit accepted on a remaining credit
        waits in the input FIFO. The hit finder offers no more collection

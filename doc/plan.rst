@@ -487,5 +487,8 @@ its centre, so that each lane sits whole in the open band east of it (run
 record *Partition placement: where the table goes*).
 
 The floorplan table above keeps the estimates of the plan. Both levels are
-placed. Clock trees, routing and sign-off are not done yet, and the RTL is
-not frozen.
+routed to GDS and have had a whole sign-off run, and neither is signed off
+yet (the README lists what is open). The SRAM clock pins of the partition
+lead its register leaves by 0.84 ns at the slow corner and 0.35 ns at the
+fast corner after routing (run record *Partition route trial: the SRAM clock
+offset*). The RTL is not frozen.

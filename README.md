@@ -21,8 +21,8 @@ south bands of the top.
 ## Status
 
 **The design is not signed off.** Both levels are routed to GDS and have
-had a whole sign-off run. The partition's run is open on gate simulation and
-on the run record alone; the top's is open on gate simulation, DRC, LVS and
+had a whole sign-off run. The partition's run is open on gate simulation
+alone; the top's is open on gate simulation, DRC, LVS and
 the checks that wait for the partition (see `signoff/pending`). Figures
 come from the runs named in `runs/runs.rst`, made with the flow of commit
 `ef2ff39` and the RTL of commit `3d7774a` (unchanged since), and from the
@@ -65,7 +65,8 @@ Open (each with its figure in `signoff/pending`):
 - the top's DRC (off-grid Metal1 pins of the table SRAM inside the
   partition, at y = 557.94 um) and LVS;
 - four partition inputs past their outside budget in flat timing;
-- the run record, `make signoff` from a clean checkout, and RTL freeze.
+- the top's run record, `make signoff` from a clean checkout, and RTL
+  freeze.
 
 ## Use
 

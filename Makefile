@@ -25,7 +25,7 @@ help:
 	@echo "make model              protocol model checks (outside CI)"
 	@echo "make place-partition    partition through global placement"
 	@echo "make place-top          top through global placement"
-	@echo "make signoff            every level to GDS and sign-off (outside CI)"
+	@echo "make signoff            every level to GDS, sign-off and own checks (outside CI)"
 
 ci:
 	bash scripts/ci_steps.sh

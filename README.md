@@ -82,6 +82,7 @@ Open (each with its figure in `signoff/pending`):
 | `make route-top` | the top to GDS |
 | `make flat-timing` | flat timing across both levels |
 | `make scan-shift`, `make xcheck` | scan shift and four-state reset simulations |
+| `make signoff` | both levels from the sources to GDS, sign-off at each, and the project's own checks (outside CI, not yet run from a clean checkout) |
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 the IHP SG13G2 platform, and the tools listed in `tools/README.rst`, which

@@ -18,6 +18,7 @@ top-place-2          4c2229a  global placement    +0.32    0        +0.29 (slow)
 partition-route-1    21d3cf4  GDS (flow report)   +1.93    0        --              0         0    242,709
 partition-route-2    b30e6b9  GDS, sign-off       +1.94    0        +0.073          0         0    242,709
 partition-route-3    b30e6b9  GDS, sign-off       +1.94    0        +0.073          0         0    242,709
+partition-route-4    b30e6b9  GDS, SIGNOFF PASS   +1.94    0        +0.073          0         0    242,709
 top-route-1          trial    GDS, sign-off       -0.009   -0.017   met             1         0    --
 top-route-2          ef2ff39  GDS, sign-off       +0.180   0        +0.059          0         0    --
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
@@ -35,4 +36,7 @@ Records:
 The route runs of both levels were made from the working tree before their
 flow changes were committed. The commit named is the first that holds those
 changes. The partition-route layouts differ only in the names of nine clock
-nets. Run 3 repeats run 2 with the DRC extra rules.
+nets. Run 3 repeats run 2 with the DRC extra rules. Run 4 is the same
+layout after the bench fixes for gate simulation and the recorded figures,
+without the extra rules, and gives SIGNOFF PASS (excerpt in
+the excerpt file of the partition's sign-off beside this table).

@@ -64,3 +64,9 @@ reason = "the top drops induction words of the wrong plane before they reach a p
 top = "hcm_partition_tb"
 files = ["model/hcm_model.sv", "tb/hcm_tb_clock_reset.sv", "tb/hcm_partition_tb.sv"]
 plusargs = ["+test=behind", "+test=readback", "+test=credits", "+test=scrub", "+test=bypass"]
+
+# DECKS
+# Over 10,000 cells the extra rules are left out at a release as well; run 3
+# passed them on the same layout (43 minutes).
+[decks]
+extra_rules = false

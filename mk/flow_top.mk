@@ -6,7 +6,8 @@ TOP_SOURCES := rtl/hcm_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildc
   rtl/partition/hcm_partition.sv
 TOP_SDC := constraints/hcm_top.func.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/hcm_top.v
-TOP_ROUTE_SCRIPTS := flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl flow/scripts/top_route.tcl
+TOP_ROUTE_SCRIPTS := flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl flow/scripts/top_budgets.tcl \
+  flow/scripts/top_route.tcl
 TOP_FLOW_SCRIPTS := $(filter-out $(TOP_ROUTE_SCRIPTS),$(sort $(wildcard flow/scripts/top_*.tcl))) \
   flow/scripts/partition_tracks.tcl flow/scripts/scan_swap.tcl tools/top_place_repair.tcl
 TOP_THREADS := 4
@@ -53,12 +54,18 @@ FLAT_REPORTS := $(TOP_BUILD)/flat_timing
 FLAT_CORNER_slow := slow_1p08V_125C
 FLAT_CORNER_fast := fast_1p32V_m40C
 
+# LEVEL FIGURES
+# Utilization of each level, channel widths and band heights, from the routed
+# databases of both levels.
+LEVEL_REPORTS := $(TOP_BUILD)/levels
+PARTITION_FINAL_DB := $(BUILD)/hcm_partition/results/6_final.odb
+
 # EARLY SIGN-OFF
 TOP_EARLY_INPUT = $(if $(wildcard $(TOP_PLACED)),$(TOP_PLACED),$(TOP_NETLIST))
 
 -include tools/top_flow.mk
 
-.PHONY: synth-top partition-views place-top early-top route-top flat-timing flat-timing-bad
+.PHONY: synth-top partition-views place-top early-top route-top flat-timing flat-timing-bad level-figures
 
 synth-top: $(TOP_NETLIST)
 
@@ -70,6 +77,8 @@ place-top: $(TOP_PLACED) $(TOP_BUILD)/reports/place_timing.txt $(TOP_BUILD)/repo
 route-top: $(TOP_FINAL) $(TOP_RESULTS)/6_final.gds
 
 flat-timing: $(FLAT_REPORTS)/summary.txt
+
+level-figures: $(LEVEL_REPORTS)/figures.txt
 
 # The fast corner passes in function mode, and must fail once the clock in
 # the top's SDC is cut to 7 ns.

@@ -43,6 +43,6 @@ signoff-top: signoff-partition
 	signoff run signoff/hcm_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/hcm_top
 
 own-checks: signoff-top
-	$(MAKE) --no-print-directory flat-timing scan-shift xcheck bench-one-lane
+	$(MAKE) --no-print-directory flat-timing level-figures scan-shift xcheck bench-one-lane
 
 signoff: signoff-top own-checks

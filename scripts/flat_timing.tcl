@@ -103,6 +103,7 @@ proc edge_arrival {pin direction kind} {
 puts [format "%-34s %-4s %9s %9s %9s %9s" pin dir setup budget hold "hold bud"]
 set checked 0
 set untimed 0
+set untimed_pins {}
 foreach partition $partitions {
   set mean [mean_register_clock $partition]
   puts [format "%s: mean register clock arrival %.3f ns" $partition $mean]
@@ -113,6 +114,7 @@ foreach partition $partitions {
     set late [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
     if {$late eq ""} {
       incr untimed
+      lappend untimed_pins $name
       continue
     }
     set setup [get_property $late slack]
@@ -120,6 +122,7 @@ foreach partition $partitions {
     set early [lindex [find_timing_paths -through $pin -path_delay min -group_path_count 1] 0]
     if {$early eq ""} {
       incr untimed
+      lappend untimed_pins $name
       continue
     }
     set hold [get_property $early slack]
@@ -152,6 +155,57 @@ foreach partition $partitions {
   }
 }
 puts "boundary pins checked: $checked, without a timed path: $untimed"
+if {$untimed} {
+  puts "without a timed path: [join $untimed_pins { }]"
+}
+
+# CLOCK ACROSS LEVELS
+# Rising clock arrival at every register clock pin, as the midpoint of its
+# early and late arrival, grouped by level: the top's own registers, each
+# partition's registers and each partition's SRAM clock pins (tapped early by
+# design). Insertion is the latest arrival, skew the spread of a group and of
+# all registers together.
+set groups {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set name [get_full_name $pin]
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq "" || abs($late) > 1e6 || abs($early) > 1e6} {
+    puts "clock: no arrival at $name"
+    incr failures
+    continue
+  }
+  set arrival [expr {($late + $early) / 2}]
+  set group top
+  if {[regexp {^(u_partition\d)/} $name -> partition]} {
+    set group $partition
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set group "$partition SRAMs"
+    }
+  }
+  dict lappend groups $group $arrival
+}
+set registers {}
+puts [format "%-20s %6s %9s %9s %9s %9s" "clock group" pins earliest mean latest spread]
+foreach group [lsort [dict keys $groups]] {
+  set arrivals [dict get $groups $group]
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  puts [format "%-20s %6d %9.3f %9.3f %9.3f %9.3f" $group [llength $arrivals] $low $mean $high [expr {$high - $low}]]
+  if {![string match "*SRAMs" $group]} {
+    lappend registers {*}$arrivals
+  }
+}
+if {[llength $registers]} {
+  set low [tcl::mathfunc::min {*}$registers]
+  set high [tcl::mathfunc::max {*}$registers]
+  puts [format "clock insertion, latest register: %.3f ns" $high]
+  puts [format "clock skew across levels, all registers: %.3f ns (%.3f to %.3f)" [expr {$high - $low}] $low $high]
+} else {
+  puts "clock: no register arrivals"
+  incr failures
+}
 
 if {$failures} {
   puts "FLAT TIMING FAIL: $failures miss(es), mode $mode, corner $corner"

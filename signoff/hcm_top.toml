@@ -87,3 +87,9 @@ input_ns = [0.0, 3.8]
 output_ns = [0.0, 3.8]
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+# DECKS
+# The top holds over 10,000 cells, so a release leaves the kit's extra rules
+# out as well; the partition passed them alone (partition run 3).
+[decks]
+extra_rules = false

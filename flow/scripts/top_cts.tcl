@@ -149,6 +149,7 @@ report_balance "after the tap balance" [top_register_means]
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(TOP_SCRIPTS)/top_budgets.tcl
 
 # REPAIR
 repair_timing_helper

@@ -86,7 +86,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_PLACED) $(TOP_ROUTE_CONFIG)
 	$(call top-stage,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,route_3_place.log)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(abspath $(TOP_ROUTE_VIEW_FILES)) $(TOP_SDC) $(TOP_ROUTE_CONFIG) \
-  flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl
+  flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl flow/scripts/top_budgets.tcl
 	$(call top-stage,do-4_1_cts do-4_cts,route_4_cts.log)
 	grep -E "^clock trunk|^clock balance|u_partition[0-9]: top" $(TOP_BUILD)/logs/4_1_cts.log
 
@@ -123,3 +123,13 @@ $(FLAT_REPORTS)/summary.txt: $(TOP_FINAL) scripts/flat_timing.tcl
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
 	  $(call flat-timing-run,$(mode),$(corner),constraints/hcm_top.$(mode).sdc,$(FLAT_REPORTS)/$(mode)_$(corner).txt) || status=1; )) \
 	grep -E "^FLAT TIMING|^boundary" $(FLAT_REPORTS)/*_*.txt > $@.part; cat $@.part; test $$status -eq 0 && mv $@.part $@
+
+# LEVEL FIGURES
+$(LEVEL_REPORTS)/figures.txt: $(TOP_RESULTS)/6_final.odb $(PARTITION_FINAL_DB) scripts/level_figures.tcl
+	mkdir -p $(@D)
+	for level in partition top; do \
+	  LEVEL=$$level LEVEL_DB=$(BUILD)/hcm_$$level/results/6_final.odb \
+	    timeout 600 $(TOP_PNR) -exit scripts/level_figures.tcl > $(@D)/$$level.log 2>&1 \
+	    || { grep "FAIL" $(@D)/$$level.log; exit 1; }; \
+	done
+	grep -hvE '^(\[|generated-by|read )' $(@D)/partition.log $(@D)/top.log | tee $@

@@ -1,3 +1,8 @@
+# RESET STAGES
+# Each partition's reset stage moves beside the partition's rst_n pin before
+# any tree or repair is built round it.
+source $::env(TOP_SCRIPTS)/top_reset_stages.tcl
+
 # SCAN CONTROLS
 # The router leaves the nets of case-analysed ports with all their loads
 # (RSZ-9702), so scan_en and scan_mode get their buffer trees here.

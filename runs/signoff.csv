@@ -14,3 +14,20 @@ hcm_partition,setup_slack_ns,1.94046
 hcm_partition,synth_cells,8285
 hcm_partition,timed_endpoints,11026
 hcm_partition,wire_length_um,883216
+hcm_top,bench_hits_per_kcycle,1000
+hcm_top,bench_lanes,2
+hcm_top,bench_latency_max_cycles,19
+hcm_top,cell_area_um2,235393
+hcm_top,core_area_um2,7.40034e+06
+hcm_top,die_area_um2,7.66867e+06
+hcm_top,excepted_endpoints,2798
+hcm_top,exceptions,10
+hcm_top,hits_per_kcycle_two_lanes,1000
+hcm_top,hold_slack_ns,0.049531
+hcm_top,max_delays_ns,24
+hcm_top,period_ns,8.51
+hcm_top,power_mw,149.875
+hcm_top,setup_slack_ns,0.010849
+hcm_top,synth_cells,4725
+hcm_top,timed_endpoints,13439
+hcm_top,wire_length_um,2.13426e+06

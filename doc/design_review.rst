@@ -9,9 +9,9 @@ and the kit views, and the plan or the interface specification now carries
 its fix. A second review of the fixed plan found one more case, listed last.
 
 Tests are runs of the top-level testbench, named by their ``test`` setting.
-Outcomes are those of commit 4c2229a: every bench run named here passes on
-the RTL, in the simulator and in sign-off's bench check. Runs that need a
-routed layout have not been run yet.
+Bench outcomes are those of commit 4c2229a: every bench run named here passes
+on the RTL, in the simulator and in sign-off's bench check. Outcomes that need
+a routed layout are those of runs ``partition-route-4`` and ``top-route-3``.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +117,9 @@ routed layout have not been run yet.
        slow). SRAM clock-pin slew stays under 0.2 ns, and hold buffers cover
        the rest.
      - sign-off hold at both corners, in func and shift (passes: +0.073 ns in
-       the partition and +0.059 ns at the top, fast corner)
+       the partition and +0.050 ns at the top, fast corner), and flat timing
+       across both levels, make flat-timing (passes: hold +0.049 ns, fast
+       corner)
    * - Second review. ``trip_ready`` is low and the result FIFO of
        partition 0 is full. A collection hit accepted on a remaining credit
        waits in the input FIFO. The hit finder offers no more collection

@@ -487,8 +487,12 @@ its centre, so that each lane sits whole in the open band east of it (run
 record *Partition placement: where the table goes*).
 
 The floorplan table above keeps the estimates of the plan. Both levels are
-routed to GDS and have had a whole sign-off run, and neither is signed off
-yet (the README lists what is open). The SRAM clock pins of the partition
-lead its register leaves by 0.84 ns at the slow corner and 0.35 ns at the
-fast corner after routing (run record *Partition route trial: the SRAM clock
-offset*). The RTL is not frozen.
+routed to GDS, and each gives SIGNOFF PASS in a whole sign-off run (runs
+``partition-route-4`` and ``top-route-3``). Flat timing across both levels
+meets at both corners in both modes, with every partition pin within its
+budget. The SRAM clock pins of the partition lead its register leaves by
+0.84 ns at the slow corner and 0.35 ns at the fast corner after routing (run
+record *Partition route trial: the SRAM clock offset*). Each reset stage of
+the top is placed beside its partition's reset pin, and the top's repair
+works to the partition input budgets (run record *Top budgets and whole
+sign-off*). The RTL is not frozen.

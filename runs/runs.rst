@@ -21,6 +21,7 @@ partition-route-3    b30e6b9  GDS, sign-off       +1.94    0        +0.073      
 partition-route-4    b30e6b9  GDS, SIGNOFF PASS   +1.94    0        +0.073          0         0    242,709
 top-route-1          trial    GDS, sign-off       -0.009   -0.017   met             1         0    --
 top-route-2          ef2ff39  GDS, sign-off       +0.180   0        +0.059          0         0    --
+top-route-3          d2e415d  GDS, SIGNOFF PASS   +0.011   0        +0.050          0         0    235,393
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Records:
@@ -31,6 +32,7 @@ Records:
 * Top clock tree and routing
 * Partition route trial: the SRAM clock offset
 * Partition route: from placement to GDS and sign-off
+* Top budgets and whole sign-off
 * Mutant survivors
 
 The route runs of both levels were made from the working tree before their

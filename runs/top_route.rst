@@ -178,8 +178,9 @@ Open
 * lvs and levels wait on the partition's own whole run.
 * drc: the main deck reports ``metal1_pin_Offgrid`` 4096 times (the most the
   report holds) at y = 557.94 um in all four partitions, on the Metal1 pins
-  of the table SRAM inside the partition GDS. The partition's own run flags
-  the same rule. One table of the extra rules had not finished when this
+  of the table SRAM inside the partition GDS. (The partition's own run
+  holds the SRAM as a black box and finds none; record *Top budgets and
+  whole sign-off* gives the cause.) One table of the extra rules had not finished when this
   record was written, and the other five found nothing.
 * The partition diodes moved up to 300 um in legalization and were not
   checked against the kit's stricter antenna deck.

@@ -12,7 +12,7 @@ hash banks, 20 SRAM macros in all, in a 5:1 strip between the hit finder
 
 ![The routed strip](doc/images/hcm_top_gds.png)
 
-The picture is the routed and merged GDS of the top (run `top-route-2`,
+The picture is the routed and merged GDS of the top (run `top-route-3`,
 drawn by `make picture-top`): four partitions in a row, each with its two U
 banks along the north edge, the wire-pair table against the west side of the
 middle band and the two V banks along the south edge, between the north and
@@ -20,31 +20,39 @@ south bands of the top.
 
 ## Status
 
-**The design is not signed off.** Both levels are routed to GDS. The
-partition gives SIGNOFF PASS (run `partition-route-4`, excerpt in
-`runs/signoff_hcm_partition.txt`), with the kit's extra DRC rules left out as
-at a release of over 10,000 cells; run `partition-route-3` passed them on the
-same layout. The top's last whole run did not finish;
-it is open on DRC, LVS, the level check and its record (see
-`signoff/pending`). Figures
-come from the runs named in `runs/runs.rst`, made with the flow of commit
-`ef2ff39` and the RTL of commit `3d7774a` (unchanged since), and from the
-bench at commit `8d51915`.
+Both levels are routed to GDS and each gives SIGNOFF PASS in a whole run of
+the sign-off command, every mode at every corner: the partition in run
+`partition-route-4`, the top in run `top-route-3` (excerpts in
+`runs/signoff_hcm_partition.txt` and `runs/signoff_hcm_top.txt`). Flat timing
+across both levels passes at both corners in both modes, within every
+partition port budget. The kit's extra DRC rules were left out at both
+levels, as at a release of over 10,000 cells; the partition passed them
+alone in run `partition-route-3`.
+
+**The design is not signed off yet.** `make signoff` has not yet finished
+from a clean checkout, and the RTL is not frozen. `signoff/pending` is
+empty. Figures come from the runs named in `runs/runs.rst`: the partition
+from the flow of commit `ef2ff39`, the top from the flow of commit
+`d2e415d`, both with the RTL of commit `3d7774a` (unchanged since), flat
+timing and level figures from commit `d188af9`, and the bench from commit
+`8d51915`.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C), 5% OCV | 8.51 ns | met: setup +1.94 ns (partition), +0.18 ns (top) | `partition-route-4`, `top-route-2` |
-| Hold, fast and slow corners | no violation | +0.073 ns (partition), +0.059 ns (top), fast corner | `partition-route-4`, `top-route-2` |
+| Clock, slow corner (1.08 V, 125 C), 5% OCV | 8.51 ns | met: setup +1.94 ns (partition), +0.011 ns (top) | `partition-route-4`, `top-route-3` |
+| Hold, fast and slow corners | no violation | +0.073 ns (partition), +0.050 ns (top), fast corner | `partition-route-4`, `top-route-3` |
 | Sustained throughput, two lanes | 1,000 hits per kcycle | 1,000 | bench `test=workload` |
 | Latency of a full-list hit | at most 24 cycles | 19 (two lanes), 23 (one lane) | bench `test=workload`, `make bench-one-lane` |
-| Static IR drop | 1.5% per level, 3% in all | 0.12% (partition), 1.32% (top) | `partition-route-4`, `top-route-2` |
-| Partition boundary paths, flat timing | positive slack within the budgets | slack positive at both corners; 4 inputs past their 2.5 ns outside share | `make flat-timing` |
-| DRC, LVS, antennas | clean | partition clean; top: 4,096 off-grid Metal1 pin markers on the table SRAM, LVS open | `partition-route-4`, `top-route-2` |
-| Gate-level simulation | every run passes | passes at both levels, from random and all-ones starts | `partition-route-4`, top `--only gatesim` |
-| Partition cells (planned 18,000, estimate) | | 8,285 synthesized, 11,952 placed with scan and tree | `partition-route-4` |
-| Top's own cells (planned 14,000, estimate) | | 4,729 synthesized | `make synth-top` |
-| Partition starting utilization | 52% | 51.2% at floorplan, 51.9% routed | `partition-place-2`, `partition-route-4` |
-| Channels between partitions | at most 30 um | 29.76 um | `top-place-2` |
+| Static IR drop | 1.5% per level, 3% in all | 0.12% (partition), 1.13% (top) | `partition-route-4`, `top-route-3` |
+| Flat timing across both levels | positive slack at both corners | setup +0.010 ns slow, hold +0.049 ns fast | `make flat-timing` on `top-route-3` |
+| Partition boundary paths | positive slack within the budgets | every pin within its share, at least 0.162 ns left | `make flat-timing` on `top-route-3` |
+| DRC, LVS, antennas | clean | clean at both levels | `partition-route-4`, `top-route-3` |
+| Gate-level simulation | every run passes | passes at both levels, from random and all-ones starts | `partition-route-4`, `top-route-3` |
+| Line and branch coverage | 90% | 99.05% / 98.81% (partition), 99.15% / 98.33% (top) | sign-off function checks, in CI |
+| Partition cells (planned 18,000, estimate) | | 8,285 synthesized, 11,952 placed with scan, tree, repair and diodes | `partition-route-4` |
+| Top's own cells (planned 14,000, estimate) | | 4,725 synthesized, 10,722 placed with scan, tree, repair and diodes | `top-route-3` |
+| Partition utilization over its outline | 52% at the start | 51.2% at floorplan, 50.8% routed | `partition-place-2`, `make level-figures` |
+| Channels between partitions | at most 30 um | 29.76 um, bands 96.6 and 97.0 um | `make level-figures` |
 
 Closed:
 
@@ -52,22 +60,27 @@ Closed:
   budgets (`doc/budgets.rst`) and the review table (`doc/design_review.rst`);
 - protocol models (`make model`, outside CI);
 - reference model and self-checking testbench (twelve runs at the top, five
-  at the partition), passing on the RTL, with coverage (99% of lines) and
-  mutants in CI;
-- both levels synthesized, placed, routed and streamed to GDS at 8.51 ns, the
-  placed partition proved equal to its RTL in CI;
-- the partition's views (abstract, Liberty at three corners);
-- the four-state check that no control output is unknown after reset
-  (`make xcheck`), and the scan shift simulation through all four chains of
-  the placed netlists of both levels (`make scan-shift`).
+  at the partition), passing on the RTL, with coverage and mutants in CI;
+- both levels synthesized, placed, routed and streamed to GDS at 8.51 ns,
+  each with a whole sign-off run that passes, the placed partition proved
+  equal to its RTL in CI;
+- the partition's views (abstract, Liberty at three corners, each corner
+  written in a session of its own);
+- flat timing across both levels (`make flat-timing`), the level figures
+  (`make level-figures`), the four-state check that no control output is
+  unknown after reset (`make xcheck`), and the scan shift simulation through
+  all four chains of the placed netlists of both levels (`make scan-shift`).
 
-Open (each with its figure in `signoff/pending`):
+Open:
 
-- the top's DRC (off-grid Metal1 pins of the table SRAM inside the
-  partition, at y = 557.94 um) and LVS;
-- four partition inputs past their outside budget in flat timing;
-- the top's run record, `make signoff` from a clean checkout, and RTL
-  freeze.
+- `make signoff` from a clean checkout, then RTL freeze;
+- the stricter antenna deck on the top's GDS, for the diodes on nets that
+  cross the partition edge, has not been run;
+- mutant survivors, listed in the run record *Mutant survivors*.
+
+No SDC limits the slew on clock paths, so there is no clock-path slew
+measurement of our own; sign-off's clock check holds clock-pin slew to
+150 ps at the typical corner.
 
 ## Use
 
@@ -82,8 +95,9 @@ Open (each with its figure in `signoff/pending`):
 | `make route-partition`, `make views-partition` | the partition to GDS, and its views |
 | `make route-top` | the top to GDS |
 | `make flat-timing` | flat timing across both levels |
+| `make level-figures` | utilization of each level, channels and bands |
 | `make scan-shift`, `make xcheck` | scan shift and four-state reset simulations |
-| `make signoff` | both levels from the sources to GDS, sign-off at each, and the project's own checks (outside CI, not yet run from a clean checkout) |
+| `make signoff` | both levels from the sources to GDS, sign-off at each, and the project's own checks (outside CI) |
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 the IHP SG13G2 platform, and the tools listed in `tools/README.rst`, which

@@ -12,6 +12,7 @@ BUILD := build
 # Fragments by subject
 -include mk/bench.mk
 -include mk/model.mk
+-include mk/formal.mk
 -include mk/flow_partition.mk
 -include mk/flow_top.mk
 -include mk/signoff.mk
@@ -23,6 +24,7 @@ help:
 	@echo "make bench              every testbench run on the RTL"
 	@echo "make bench-one-lane     latency runs on a one-lane build"
 	@echo "make model              protocol model checks (outside CI)"
+	@echo "make proof-bank-bypass  proof that a bank read never meets an idle write slot"
 	@echo "make place-partition    partition through global placement"
 	@echo "make place-top          top through global placement"
 	@echo "make signoff            every level to GDS, sign-off and own checks (outside CI)"

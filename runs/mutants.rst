@@ -24,20 +24,110 @@ mode, which must be one edge shorter at the partition and four at the top.
 The drain condition of the partition's configuration unit is caught by the
 partition bench, which sends packets right behind hits.
 
-These survivors remain:
+Second pass on the survivors
+----------------------------
 
-* Partition, bank 1 bypass compare with its write enable stuck at 1. The
-  wrapper then returns its port-A write register on a read of the last
-  written slot even without a write. Sixteen bypass cases and the wrap and
-  first-start tests did not catch it. We believe the register then holds
-  what the macro holds at that slot, which makes the mutant equivalent, but
-  this rests on reasoning and not on a proof.
-* Partition, bit 15 of ``REPLAY_COUNT`` stuck at 0. It needs 32,768 replays,
-  which is too long for a short run.
-* Top, one partition's reset stage with its scan-mode bypass stuck at 1.
-  That partition leaves reset one edge early, but the streams open only when
-  all four partitions have cleared, and in scan mode the mutant behaves as
-  the design. We found no port at which it shows.
-* Top, the partition's drain condition (``!resolver_busy``) stuck at 1. The
-  top drains before every packet, so it cannot show at the top. The
-  partition bench catches it.
+We went back to the four survivors with the mutant check alone
+(``signoff run ... --only mutants``) at each level, once before and once
+after the changes below.
+
+=========  =====================  =====================  =========================
+Level      Mutants, all           Mutants, control       Survivors
+=========  =====================  =====================  =========================
+Partition  30 of 30, then 30      18 of 20, then 19      99 and 108, then 108
+Top        29 of 30, then 29      19 of 20, then 19      22 and 91, both times
+=========  =====================  =====================  =========================
+
+Bit 15 of ``REPLAY_COUNT`` (partition mutant 99) is killed. The counter is
+read-only, resets to 0 and has no preset, so 32,768 replays are needed.
+A hit replays at most once per table word, and the next hit starts
+``4 + replays`` edges later, so the fastest rate is four replays every eight
+cycles. That is 65,536 cycles to reach 0x8000 and 131,072 cycles to
+saturate, which the partition bench runs in about 0.5 s (Verilator reports
+0.479 s for the whole ``behind`` run). The ``behind`` run now resets the
+partition, sends 8,192 hits on the replaying wires 10 to 12, reads 0x8000,
+sends 8,192 more and reads the saturated 0xFFFF. The mutant fails at once::
+
+    BENCH ERROR at edge 66601: readback 4030000000000000, expected 4030000000008000
+    BENCH ERROR at edge 66604: REPLAY_COUNT reads 0000 after 8192 hits of four replays, expected 8000
+
+The partition bench is an extra bench, so it does not count at a release.
+There the design's own bench still gives 90% of the control mutants at the
+partition level. We did not move the test into the top bench, because
+131,072 cycles of the top would also run in every gate-level simulation.
+
+The bank 1 bypass compare without its write enable (mutant 108) is
+equivalent, and ``make proof-bank-bypass`` now proves it (in CI).
+The reason given earlier was wrong. Without the enable, a read of the slot
+that port A addresses returns port A's data, which is an invalid entry
+(``{0, insert fields}``) when nothing is written, so the mutant would lose a
+valid entry. It never happens, because port A's address while idle is the
+scrub pointer ``{0, (n + 4) mod 8}``, whereas a probe reads bucket pair
+``n`` or ``n + 1`` of its own hit (``WINDOW_HI`` is at most 63). A later
+start that moves ``n`` restarts the scrub, which writes for at least 32
+cycles, longer than the probes of the earlier hit last. The proof in
+``tests/cases/bank_bypass`` checks, in every bank of the real partition RTL,
+that a read never meets port A's address without a write. The inputs are
+free (no credit or time-order rule is assumed), reset is applied at the
+first step only, and the macros, gating cells and the registers behind
+gated clocks (FIFO heads, table and bank read data, settings) are cut to
+free values. Each cut widens what the proof covers, so the result holds for
+the partition itself. A deliberately wrong task, which also drops the write
+enable from the check, must fail::
+
+    summary: engine_0 (abc pdr) returned PASS
+    DONE (PASS, rc=0)
+    summary: engine_0 (smtbmc yices) returned FAIL for basecase
+    summary:   failed assertion bank_bypass_formal._witness_.check_881 at bank_bypass_formal.sv:70.5-70.58 step 4
+    DONE (FAIL, rc=0)
+
+The wrong task's trace probes a slot while the clear writes it, so the
+proof does not pass vacuously. Sign-off still lists 108 as a survivor,
+because its own prover stops after about a minute.
+
+The reset stage of one partition with its scan-mode bypass stuck (top
+mutant 22) remains, and we found no test for it. That partition leaves
+reset one edge early, clears one edge early and returns its eight credits
+one edge early. The streams open on the AND of all four cleared flags, and
+the start flag of that partition needs a credit only after then, when it
+holds at least one in both cases. Its inputs are idle from reset until the
+streams open, and it is idle itself before they do, so it reaches the same
+state. Resets of every length, offers held through the clear, offers in the
+first cycle after it and resets in the middle of traffic are already in the
+``reset`` run.
+
+The partition's drain condition with ``!resolver_busy`` stuck at 1 (top
+mutant 91, in ``u_partition2``) cannot show at the top. The top forwards a
+packet only when ``pipeline_idle`` holds, which needs every station's eight
+credits back and no result in flight. A credit comes back after the
+result's last word has left ``res``, which is some edges after the resolver
+was busy. The streams then stay closed until the packet completes. The
+partition bench catches it. We built the partition bench on a copy of
+``hcm_partition.sv`` with the term replaced by ``1'b1``, and three of its
+five runs fail::
+
+    behind: BENCH ERROR at edge 658: readback 4030000000000004 left before an earlier result
+    readback: BENCH ERROR at edge 510: readback 4004000000000040 left before an earlier result
+    credits: BENCH ERROR at edge 584: 7 credits held with a result and a write outstanding
+
+For 22 and 91 we have reasoning and a simulation check, not a proof. We
+rebuilt the top bench on sign-off's mutated netlist, printed every top
+output in every cycle, and compared the twelve runs (283,272 cycles) with
+mutant 22, mutant 91 and no mutant. Not one cycle differed. A proof would
+need both copies of the top with their bank and table contents, which we
+did not attempt.
+
+Bench time, as Verilator's CPU seconds on the RTL:
+
+==============================  ==========  ==========
+Bench                           Before      After
+==============================  ==========  ==========
+Top bench, twelve runs          2.44 s      2.44 s
+Partition bench, five runs      0.11 s      0.53 s
+==============================  ==========  ==========
+
+The top bench is used at both levels and was not changed. On sign-off's
+mutated partition netlist the ``behind`` run takes 1.30 s, or 2.26 s with
+mutant 99. ``make bench`` and ``make bench-partition`` pass every run.
+The gate-level simulations were not rerun. They do not use the partition
+bench.

@@ -28,6 +28,9 @@ step() {
 step partition-function signoff run signoff/hcm_partition.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_partition
 step top-function signoff run signoff/hcm_top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
+# BANK BYPASS PROOF
+step bank-bypass-proof make proof-bank-bypass
+
 # FOUR-STATE RESET CHECK
 step reset-xcheck make xcheck
 step reset-xcheck-fails make xcheck-bad

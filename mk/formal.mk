@@ -1,0 +1,18 @@
+BUILD ?= build
+FORMAL_BUILD := $(BUILD)/formal
+BANK_BYPASS_CASE := tests/cases/bank_bypass
+
+# Arguments: case folder, sby file, task
+define sby_task
+	cd $(1) && sby -f -d $(CURDIR)/$(FORMAL_BUILD)/$(basename $(2))_$(3) $(2) $(3) > /dev/null 2>&1; \
+	  status=$$?; grep -h -e 'summary:.*\(returned\|failed assertion\)' -e 'DONE' \
+	    $(CURDIR)/$(FORMAL_BUILD)/$(basename $(2))_$(3)/logfile.txt; exit $$status
+endef
+
+.PHONY: proof-bank-bypass
+
+# The wrong task must fail, and sby then reports it as expected
+proof-bank-bypass:
+	mkdir -p $(FORMAL_BUILD)
+	$(call sby_task,$(BANK_BYPASS_CASE),bank_bypass.sby,prove)
+	$(call sby_task,$(BANK_BYPASS_CASE),bank_bypass.sby,wrong)

@@ -76,7 +76,12 @@ Open:
 - `make signoff` from a clean checkout, then RTL freeze;
 - the stricter antenna deck on the top's GDS, for the diodes on nets that
   cross the partition edge, has not been run;
-- mutant survivors, listed in the run record *Mutant survivors*.
+- three mutant survivors (run record *Mutant survivors*): at the top, one
+  reset stage's scan-mode bypass and the partition's drain condition, which
+  no top port shows in 283,272 compared cycles (the partition bench catches
+  the second); at the partition, the bank-1 bypass compare without its write
+  enable, which `make proof-bank-bypass` proves equivalent while sign-off's
+  own prover leaves it open.
 
 No SDC limits the slew on clock paths, so there is no clock-path slew
 measurement of our own; sign-off's clock check holds clock-pin slew to
@@ -90,6 +95,7 @@ measurement of our own; sign-off's clock check holds clock-pin slew to
 | `make bench` | every testbench run on the RTL |
 | `make bench-one-lane` | the latency runs on a one-lane build |
 | `make model` | the protocol model checks (needs the Debian package rumur) |
+| `make proof-bank-bypass` | the proof that no bank read meets port A's slot without a write, and its failing case |
 | `make place-partition` | the partition through global placement |
 | `make place-top` | the top through global placement |
 | `make route-partition`, `make views-partition` | the partition to GDS, and its views |

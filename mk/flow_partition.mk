@@ -44,10 +44,15 @@ PART_LAYERS = $(foreach side,MIN MAX,$(side)_ROUTING_LAYER=$(shell sed -n 's/^ex
 PART_CHECK = LEF_FILES="$(PART_LEFS)" $(PART_LAYERS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 PART_BAD := $(PART_BUILD)/check_bad
 
-check-floorplan-partition: $(PART_RESULTS)/2_floorplan.def $(PART_RESULTS)/3_place.def
+check-floorplan-partition: $(PART_REPORTS)/check_floorplan.log
+	grep -E "^(PASS|FAIL|check_floorplan)" $<
+
+# The scan shift simulation reads the chain lengths from this log, so it is
+# kept only when every check passes.
+$(PART_REPORTS)/check_floorplan.log: $(PART_RESULTS)/2_floorplan.def $(PART_RESULTS)/3_place.def scripts/check_floorplan.tcl
 	FLOORPLAN_DEF=$(PART_RESULTS)/2_floorplan.def PLACED_DEF=$(PART_RESULTS)/3_place.def $(PART_CHECK) \
-	  > $(PART_REPORTS)/check_floorplan.log 2>&1; status=$$?; \
-	  grep -E "^(PASS|FAIL|check_floorplan)" $(PART_REPORTS)/check_floorplan.log; exit $$status
+	  > $@.part 2>&1 || { grep -E "^(PASS|FAIL|check_floorplan)" $@.part; exit 1; }
+	mv $@.part $@
 
 # The placed DEF with the table turned by 180 degrees must fail on that macro
 # and on nothing else.

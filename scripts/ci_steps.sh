@@ -31,6 +31,9 @@ step top-function signoff run signoff/hcm_top.toml -j 8 --only lock,design,bench
 # BANK BYPASS PROOF
 step bank-bypass-proof make proof-bank-bypass
 
+# ANTENNA SUMMARY ON A MARKER OVER THE ALLOWED RATIO
+step antenna-summary-fails make antenna-strict-bad
+
 # FOUR-STATE RESET CHECK
 step reset-xcheck make xcheck
 step reset-xcheck-fails make xcheck-bad

@@ -495,4 +495,8 @@ budget. The SRAM clock pins of the partition lead its register leaves by
 record *Partition route trial: the SRAM clock offset*). Each reset stage of
 the top is placed beside its partition's reset pin, and the top's repair
 works to the partition input budgets (run record *Top budgets and whole
-sign-off*). The RTL is not frozen.
+sign-off*). ``make signoff`` passes from a clean checkout (run
+``clean-signoff-1``).
+
+The RTL is frozen on the RTL of commit ``3d7774a``. Any later change to it
+needs a reason from a report, a review or a failing test.

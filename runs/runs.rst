@@ -22,6 +22,7 @@ partition-route-4    b30e6b9  GDS, SIGNOFF PASS   +1.94    0        +0.073      
 top-route-1          trial    GDS, sign-off       -0.009   -0.017   met             1         0    --
 top-route-2          ef2ff39  GDS, sign-off       +0.180   0        +0.059          0         0    --
 top-route-3          d2e415d  GDS, SIGNOFF PASS   +0.011   0        +0.050          0         0    235,393
+clean-signoff-1      65e98e6  make signoff, PASS   +0.011   0        +0.050          0         0    235,393
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Records:

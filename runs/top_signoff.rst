@@ -149,3 +149,28 @@ Not run
 -------
 
 * The kit's extra DRC rules at the top.
+
+
+From a clean checkout
+---------------------
+
+Run ``clean-signoff-1`` is ``make signoff`` in a fresh clone of commit
+``65e98e6``, with an empty build folder. It took 25 minutes with 8 sign-off
+threads and 4 flow threads. Both final DEF files are bit for bit those of
+runs ``partition-route-4`` and ``top-route-3``, so the flow repeats exactly at
+these thread counts.
+
+::
+
+   SIGNOFF PASS hcm_partition: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS hcm_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   FLAT TIMING PASS: mode func, corner slow (and the three others)
+   SCAN PASS: chain 0 shifts through 3013 flops (and chains 1 to 3)
+   XCHECK PASS: control outputs known in all 400 cycles after reset
+
+The lock check reads N/A in a clone outside the project folder, because the
+locked limits are compared with a folder that the clone does not have; CI
+runs it in place. A first attempt, at commit ``d188af9``, passed both
+sign-off runs, flat timing and the level figures and then stopped at the
+scan shift, which read the partition's chain lengths from a log that only
+CI made. That log is now a file target.

@@ -29,11 +29,20 @@ partition port budget. The kit's extra DRC rules were left out at both
 levels, as at a release of over 10,000 cells; the partition passed them
 alone in run `partition-route-3`.
 
-**The design is not signed off yet.** `make signoff` has not yet finished
-from a clean checkout, and the RTL is not frozen. `signoff/pending` is
-empty. Figures come from the runs named in `runs/runs.rst`: the partition
-from the flow of commit `ef2ff39`, the top from the flow of commit
-`d2e415d`, both with the RTL of commit `3d7774a` (unchanged since), flat
+`make signoff` ran from a clean checkout of commit `65e98e6` in 25 minutes
+(run `clean-signoff-1`): it rebuilt both levels to GDS, bit for bit the
+layouts of the runs above, gave SIGNOFF PASS at both levels, and passed
+flat timing, the level figures, the scan shift, the four-state reset check
+and the one-lane latency bench. The stricter antenna check joined
+`make signoff` after that run and has passed on the same GDS alone.
+`signoff/pending` is empty.
+
+**RTL freeze** is declared on the RTL of commit `3d7774a`, which every
+figure here was made with; `rtl/` has not changed since. From here an RTL
+change needs a reason from a report, a review or a failing test.
+
+Figures come from the runs named in `runs/runs.rst`: the partition from the
+flow of commit `ef2ff39`, the top from the flow of commit `d2e415d`, flat
 timing and level figures from commit `d188af9`, and the bench from commit
 `8d51915`.
 
@@ -78,7 +87,6 @@ Closed:
 
 Open:
 
-- `make signoff` from a clean checkout, then RTL freeze;
 - three mutant survivors (run record *Mutant survivors*): at the top, one
   reset stage's scan-mode bypass and the partition's drain condition, which
   no top port shows in 283,272 compared cycles (the partition bench catches

@@ -4,40 +4,14 @@ set die [$block getDieArea]
 set chains 4
 set column [expr {20 * $dbu}]
 
-# SCAN FLOPS AND PARTITION
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    lappend flops $inst
-  }
-}
-if {[llength $flops] < $chains} {
-  utl::error FLW 940 "found [llength $flops] scan flops, too few for $chains chains"
-}
+source [file join [file dirname [info script]] scan_flops.tcl]
+
+# FIRST PARTITION
 set first_partition [$block findInst u_partition0]
 if {$first_partition eq "NULL"} {
   utl::error FLW 941 "u_partition0 not found"
 }
 set middle [expr {([[$first_partition getBBox] yMin] + [[$first_partition getBBox] yMax]) / 2}]
-
-# SYNCHRONIZER FIRST STAGES
-# A flop reset straight from rst_n with its D tied high is the first stage of
-# the reset synchronizer, and no chain may end on it.
-set reset_net [[$block findBTerm rst_n] getNet]
-set first_stages {}
-foreach flop $flops {
-  set d_net [[$flop findITerm D] getNet]
-  if {[[$flop findITerm RESET_B] getNet] ne $reset_net || $d_net eq "NULL"} continue
-  set tied 1
-  foreach iterm [$d_net getITerms] {
-    if {[$iterm isOutputSignal] && ![string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      set tied 0
-    }
-  }
-  if {$tied} {
-    lappend first_stages $flop
-  }
-}
 
 # ORDER BY LOCATION
 # The scan inputs enter on the west edge. The order runs east along the south

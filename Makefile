@@ -16,6 +16,7 @@ BUILD := build
 -include mk/flow_partition.mk
 -include mk/flow_top.mk
 -include mk/signoff.mk
+-include mk/handoff.mk
 
 .PHONY: help ci
 
@@ -28,6 +29,7 @@ help:
 	@echo "make place-partition    partition through global placement"
 	@echo "make place-top          top through global placement"
 	@echo "make signoff            every level to GDS, sign-off and own checks (outside CI)"
+	@echo "make handoff            hand-off views of both levels, after make signoff"
 
 ci:
 	bash scripts/ci_steps.sh

@@ -60,6 +60,12 @@ FLAT_CORNER_fast := fast_1p32V_m40C
 LEVEL_REPORTS := $(TOP_BUILD)/levels
 PARTITION_FINAL_DB := $(BUILD)/hcm_partition/results/6_final.odb
 
+# HAND-OFF VIEWS
+HANDOFF := $(BUILD)/handoff
+TOP_HANDOFF_VIEWS := $(TOP_BUILD)/views
+TOP_HANDOFF_VIEW_FILES := $(TOP_HANDOFF_VIEWS)/hcm_top.lef \
+  $(foreach corner,slow typ fast,$(TOP_HANDOFF_VIEWS)/hcm_top_$(corner).lib)
+
 # EARLY SIGN-OFF
 TOP_EARLY_INPUT = $(if $(wildcard $(TOP_PLACED)),$(TOP_PLACED),$(TOP_NETLIST))
 

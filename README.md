@@ -29,13 +29,14 @@ partition port budget. The kit's extra DRC rules were left out at both
 levels, as at a release of over 10,000 cells; the partition passed them
 alone in run `partition-route-3`.
 
-`make signoff` ran from a clean checkout of commit `65e98e6` in 25 minutes
-(run `clean-signoff-1`): it rebuilt both levels to GDS, bit for bit the
+`make signoff` ran from a clean checkout of commit `79b8774` in 36 minutes
+(run `clean-signoff-2`): it rebuilt both levels to GDS, bit for bit the
 layouts of the runs above, gave SIGNOFF PASS at both levels, and passed
-flat timing, the level figures, the scan shift, the four-state reset check
-and the one-lane latency bench. The stricter antenna check joined
-`make signoff` after that run and has passed on the same GDS alone.
-`signoff/pending` is empty.
+every script of our own (flat timing, the level figures, the scan shift, the
+four-state reset check, the one-lane latency bench and the stricter antenna
+check). By the requirements' definition the design is therefore signed off at
+that commit; later commits change no output of the flow (see
+`runs/runs.rst`). `signoff/pending` is empty.
 
 **RTL freeze** is declared on the RTL of commit `3d7774a`, which every
 figure here was made with; `rtl/` has not changed since. From here an RTL
@@ -116,6 +117,7 @@ measurement of our own; sign-off's clock check holds clock-pin slew to
 | `make scan-shift`, `make xcheck` | scan shift and four-state reset simulations |
 | `make antenna-strict` | the stricter antenna check on the top's merged GDS |
 | `make signoff` | both levels from the sources to GDS, sign-off at each, and the project's own checks (outside CI) |
+| `make handoff` | after `make signoff`: the merged top GDS, abstracts and Liberty views of both levels, final netlists, sign-off parasitics of each corner, constraints and the top's pin order, in `build/handoff` with a checksum list |
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 the IHP SG13G2 platform, and the tools listed in `tools/README.rst`, which

@@ -133,3 +133,32 @@ $(LEVEL_REPORTS)/figures.txt: $(TOP_RESULTS)/6_final.odb $(PARTITION_FINAL_DB) s
 	    || { grep "FAIL" $(@D)/$$level.log; exit 1; }; \
 	done
 	grep -hvE '^(\[|generated-by|read )' $(@D)/partition.log $(@D)/top.log | tee $@
+
+# TOP VIEWS FOR HAND-OFF
+# As for the partition: each corner in a session of its own, from the
+# function SDC without its driving cells.
+TOP_VIEW_WORK := $(TOP_HANDOFF_VIEWS)/work
+TOP_VIEW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_ROUTE_CONFIG)) \
+  TOP_BUILD=$(abspath $(TOP_BUILD)) TOP_NETLIST=$(abspath $(TOP_NETLIST)) PARTITION_VIEWS=$(abspath $(TOP_ROUTE_VIEWS)) \
+  PARTITION_GDS=$(abspath $(PARTITION_GDS)) \
+  WORK_HOME=$(abspath $(TOP_VIEW_WORK)) RESULTS_DIR=$(abspath $(TOP_VIEW_WORK))/results \
+  LOG_DIR=$(abspath $(TOP_VIEW_WORK))/logs REPORTS_DIR=$(abspath $(TOP_VIEW_WORK))/reports \
+  OBJECTS_DIR=$(abspath $(TOP_VIEW_WORK))/objects OPENROAD_EXE=$(TOP_PNR) NUM_CORES=$(TOP_THREADS)
+
+$(TOP_HANDOFF_VIEW_FILES) &: $(TOP_FINAL) $(TOP_SDC)
+	rm -rf $(TOP_VIEW_WORK) && mkdir -p $(TOP_VIEW_WORK)/results
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_WORK)/results/
+	grep -v "^set_driving_cell" $(TOP_SDC) > $(TOP_VIEW_WORK)/results/6_final.sdc
+	for corner in slow typ fast; do \
+	  timeout 1800 $(TOP_VIEW_ORFS) CORNERS=$$corner do-generate_abstract > $(TOP_VIEW_WORK)/$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_VIEW_WORK)/$$corner.log; exit 1; }; \
+	  cp $(TOP_VIEW_WORK)/results/hcm_top_$$corner.lib $(TOP_HANDOFF_VIEWS)/; \
+	done
+	cp $(TOP_VIEW_WORK)/results/hcm_top.lef $(TOP_HANDOFF_VIEWS)/
+
+# PIN ORDER
+$(HANDOFF)/pins/hcm_top_pins.csv: $(TOP_RESULTS)/6_final.odb scripts/pin_order.tcl
+	mkdir -p $(@D)
+	PIN_DATABASE=$< PIN_ORDER=$@ timeout 300 $(TOP_PNR) -exit scripts/pin_order.tcl > $@.log 2>&1 \
+	  || { grep FAIL $@.log; exit 1; }
+	grep "^PIN ORDER" $@.log

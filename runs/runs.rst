@@ -23,6 +23,7 @@ top-route-1          trial    GDS, sign-off       -0.009   -0.017   met         
 top-route-2          ef2ff39  GDS, sign-off       +0.180   0        +0.059          0         0    --
 top-route-3          d2e415d  GDS, SIGNOFF PASS   +0.011   0        +0.050          0         0    235,393
 clean-signoff-1      65e98e6  make signoff, PASS   +0.011   0        +0.050          0         0    235,393
+clean-signoff-2      79b8774  make signoff, PASS   +0.011   0        +0.050          0         0    235,393
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Records:
@@ -35,6 +36,10 @@ Records:
 * Partition route: from placement to GDS and sign-off
 * Top budgets and whole sign-off
 * Mutant survivors
+
+Commit 82aa748 moved the scan flop search of both stitch scripts into one
+file. The partition's placed DEF and the top's routed DEF came out bit for
+bit as in run ``clean-signoff-2``.
 
 The route runs of both levels were made from the working tree before their
 flow changes were committed. The commit named is the first that holds those

@@ -174,3 +174,7 @@ runs it in place. A first attempt, at commit ``d188af9``, passed both
 sign-off runs, flat timing and the level figures and then stopped at the
 scan shift, which read the partition's chain lengths from a log that only
 CI made. That log is now a file target.
+
+Run ``clean-signoff-2`` repeated this at commit ``79b8774``, with the
+stricter antenna check added to ``make signoff``, in 36 minutes. Every step
+passed again, with the same layouts and figures.

@@ -42,9 +42,10 @@ that commit; later commits change no output of the flow (see
 figure here was made with; `rtl/` has not changed since. From here an RTL
 change needs a reason from a report, a review or a failing test.
 
-Figures come from the runs named in `runs/runs.rst`: the partition from the
-flow of commit `ef2ff39`, the top from the flow of commit `d2e415d`, flat
-timing and level figures from commit `d188af9`, and the bench from commit
+Figures come from the runs named in `runs/runs.rst`: layouts and sign-off
+from runs `partition-route-4` and `top-route-3`, which `clean-signoff-2`
+repeated bit for bit at commit `79b8774`, flat timing and level figures from
+commit `d188af9` on the same layouts, and bench figures from commit
 `8d51915`.
 
 | Target | Required | Measured | Run |
@@ -84,7 +85,8 @@ Closed:
   for the nets that cross the partition edge: one net
   (`u_partition1/res_data[33]`) reads a cumulative ratio of 212.6 against
   the kit's 200, within the 220 that this copy of the deck allows, and no
-  other gate is over the limit.
+  other gate is over the limit;
+- the hand-off views of both levels (`make handoff`).
 
 Open:
 

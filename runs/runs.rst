@@ -24,6 +24,8 @@ top-route-2          ef2ff39  GDS, sign-off       +0.180   0        +0.059      
 top-route-3          d2e415d  GDS, SIGNOFF PASS   +0.011   0        +0.050          0         0    235,393
 clean-signoff-1      65e98e6  make signoff, PASS   +0.011   0        +0.050          0         0    235,393
 clean-signoff-2      79b8774  make signoff, PASS   +0.011   0        +0.050          0         0    235,393
+partition-release-1  82aa748  --release, PASS     +1.94    0        +0.073          0         0    242,709
+top-release-1        82aa748  --release, PASS     +0.011   0        +0.050          0         0    235,393
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Records:
@@ -36,6 +38,11 @@ Records:
 * Partition route: from placement to GDS and sign-off
 * Top budgets and whole sign-off
 * Mutant survivors
+
+The release runs are ``signoff run --release`` on the layouts of
+``partition-route-4`` and ``top-route-3``. The release leaves the partition's
+extra bench out of the mutant and coverage bars and compares every recorded
+figure. Both gave SIGNOFF PASS with the record check passing.
 
 Commit 82aa748 moved the scan flop search of both stitch scripts into one
 file. The partition's placed DEF and the top's routed DEF came out bit for

@@ -36,7 +36,8 @@ every script of our own (flat timing, the level figures, the scan shift, the
 four-state reset check, the one-lane latency bench and the stricter antenna
 check). By the requirements' definition the design is therefore signed off at
 that commit; later commits change no output of the flow (see
-`runs/runs.rst`). `signoff/pending` is empty.
+`runs/runs.rst`). Both levels also pass `signoff run --release` (runs
+`partition-release-1` and `top-release-1`). `signoff/pending` is empty.
 
 **RTL freeze** is declared on the RTL of commit `3d7774a`, which every
 figure here was made with; `rtl/` has not changed since. From here an RTL

@@ -42,21 +42,22 @@ Port                 Dir   Width  Use
 
 Every output is driven from a register except ``hit_c_ready``, which also
 depends on ``hit_c_valid`` and on bits [39:35] of ``hit_c_data`` in the same
-cycle (see Acceptance).
+cycle (see Acceptance). ``trip_ready`` is taken only by the output register
+and the skid register behind it (see Result stream).
 
 
 Hit word
 --------
 
-=========  =====  =================================================
-Bits       Field  Meaning
-=========  =====  =================================================
-[39:38]    plane  0 = U, 1 = V, 2 = collection, 3 = configuration
-[37:28]    wire   wire number, 0 to 1023
-[27:14]    tick   time tick, 14 bits, wraps
-[13:2]     charge charge, 12 bits, unsigned
-[1:0]      --     reserved, ignored
-=========  =====  =================================================
+=========  ======  =================================================
+Bits       Field   Meaning
+=========  ======  =================================================
+[39:38]    plane   0 = U, 1 = V, 2 = collection, 3 = configuration
+[37:28]    wire    wire number, 0 to 1023
+[27:14]    tick    time tick, 14 bits, wraps
+[13:2]     charge  charge, 12 bits, unsigned
+[1:0]      --      reserved, ignored
+=========  ======  =================================================
 
 The U stream carries only plane 0 and the V stream only plane 1. The
 collection stream carries plane 2 hits and plane 3 configuration packets.
@@ -305,7 +306,7 @@ packer inside a partition.
 
 Results of one partition leave in acceptance order. Results of different
 partitions may interleave in any order. ``trip`` gives one word per cycle
-while ``trip_ready`` is high.
+while ``trip_ready`` is high (see Result stream).
 
 With two lanes, no bank conflicts and ``trip_ready`` held high, a
 collection hit accepted at edge ``c`` whose table words hold eight
@@ -316,6 +317,36 @@ from the acceptance edge to the edge after which the result is first
 visible, and must be at most 24. A partition takes one collection hit
 every four cycles with two lanes, so hits spread evenly over the four
 partitions are accepted at one per cycle.
+
+
+Result stream
+-------------
+
+The output stage holds up to two words: the output register, which drives
+``trip_valid`` and ``trip_data``, and a skid register behind it.
+``trip_ready`` goes to these two registers and nowhere else. The merge of
+the partition words and the top's readback see only a registered flag, and
+pass a word to the output stage in a cycle only when the skid register was
+empty after the previous edge. At each edge:
+
+=====================  ==============  ==============================================
+Output register        ``trip_ready``  Outcome
+=====================  ==============  ==============================================
+empty                  any             takes the skid word if any, else the new word
+full                   high            transfers, then takes the skid word if any,
+                                       else the new word
+full                   low             holds, and the new word goes into the skid
+                                       register
+=====================  ==============  ==============================================
+
+Words leave in the order in which they were passed to the output stage.
+The skid register costs no cycle. While ``trip_ready`` stays high the
+stage passes one word per cycle straight to the output register. After a
+low cycle the skid word leaves at the next high edge and the following word
+at the edge after, so with ``trip_ready`` toggling every cycle the stream
+carries one word every two cycles, and no word is lost or repeated. A word
+counts as left on ``trip`` only once it has been transferred, so the skid
+register is part of the drain before a configuration packet.
 
 
 Cycle rules of the banks
@@ -387,8 +418,26 @@ Reset
 
 ``rst_n`` low for at least four cycles of ``clk`` resets the whole block.
 Assertion is asynchronous. Release is synchronized, and the partitions leave
-reset two edges after the top's own logic. A reset returns every register
-to its reset value, empties every FIFO and station, drops every word in
+reset two edges after the top's own logic. In function mode, with edge 1 the
+first rising edge of ``clk`` at which ``rst_n`` is high:
+
+==================================================  ===========================
+Event                                               After edge
+==================================================  ===========================
+the top's logic leaves reset                        2
+``rst_n`` of every partition rises                  3
+every partition's logic leaves reset                4
+partition ``ind_u_ready``, ``ind_v_ready`` rise      260
+``col_ready`` of every partition is high            260 to 267, low after 268
+``hit_u_ready`` and ``hit_v_ready`` rise            262
+``hit_c_ready`` can first be high                   262
+==================================================  ===========================
+
+The first transfer on any hit stream can therefore happen at edge 263. In
+``scan_mode`` every stage of the release is bypassed and each step comes
+earlier (the hit streams open four edges earlier).
+
+A reset returns every register to its reset value, empties every FIFO and station, drops every word in
 flight, and starts the bank clear. The table keeps its contents, except a
 table word whose TABLE_WRITE was in progress, which is undefined.
 
@@ -442,18 +491,25 @@ Port                  Dir   Width  Use
 ``scan_in``           in    4      scan chain inputs
 ``scan_out``          out   4      scan chain outputs
 ``col_valid``         in    1      collection word, one per cycle with a credit
-``col_data``          in    40     collection hit or configuration packet
+``col_data``          in    39     collection hit or configuration packet
 ``col_ready``         out   1      credit return, one credit per cycle high
 ``ind_u_valid``       in    1      U hit
-``ind_u_data``        in    40     U hit word
+``ind_u_data``        in    36     U hit wire, tick and charge
 ``ind_u_ready``       out   1      high once cleared, until reset
 ``ind_v_valid``       in    1      V hit
-``ind_v_data``        in    40     V hit word
+``ind_v_data``        in    36     V hit wire, tick and charge
 ``ind_v_ready``       out   1      high once cleared, until reset
 ``res_valid``         out   1      result or readback word
 ``res_data``          out   64     result or readback word
 ``res_ready``         in    1      result stream
 ====================  ====  =====  ==============================================
+
+``col_data`` is bits [38:0] of the word accepted on the collection stream,
+with the wire rewritten. Bit 39 is 1 in every word sent to a partition, so
+it is not passed. ``ind_u_data`` and ``ind_v_data`` are bits [37:2] of the
+accepted hit word (wire, tick and charge at [35:26], [25:12] and [11:0]).
+The plane is known from the port and the reserved bits are ignored, so
+neither is passed.
 
 ``col_valid`` high is a transfer by itself. The top sends a word only while
 it holds a credit. After its clear the partition raises ``ind_u_ready`` and

@@ -42,14 +42,14 @@ pin arrival plus the view's ``max_clock_tree_path`` at the pin slew. Tap 3
 needed 10 stages, tap 2 only 2. The flow then sources the function SDC again
 and repairs setup and hold at both corners.
 
-========  ==============  ===================  ==============  ===================
+========  ==============  ====================  ==============  ====================
 Tap       Top, slow (ns)  Partition, slow (ns)  Top, fast (ns)  Partition, fast (ns)
-========  ==============  ===================  ==============  ===================
-0         3.893           3.955                1.921           1.869
-1         3.934           4.039                1.932           1.893
-2         3.934           3.965                2.000           1.875
-3         3.918           4.045                1.881           1.897
-========  ==============  ===================  ==============  ===================
+========  ==============  ====================  ==============  ====================
+0         3.893           3.955                 1.921           1.869
+1         3.934           4.039                 1.932           1.893
+2         3.934           3.965                 2.000           1.875
+3         3.918           4.045                 1.881           1.897
+========  ==============  ====================  ==============  ====================
 
 Flat timing later found the partition registers at a mean of 4.11 to
 4.20 ns at the slow corner and 1.80 to 1.83 ns at the fast one, within

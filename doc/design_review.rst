@@ -167,3 +167,63 @@ watch them are given where there is one.
 * The macro sizes and pin edges, the partition pin counts in the 100 um
   gaps, and the 2.4 mm runs of the top (first top-level placement).
 * The depth of the credit loop and the cell-area estimate.
+
+
+Review of the output stage change
+---------------------------------
+
+The change that gives the result stream a skid register (``trip_ready``
+reaches only the output stage) and narrows the partition data ports to the
+bits that are read was reviewed once by a reader who had only the
+requirements, the plan and the change. The reader worked the cases cycle by
+cycle and with a cycle model of the stage as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 35 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The narrowed partition ports change a signed-off partition after
+       the RTL freeze, and the saving (36 station registers) is small.
+     - serious
+     - No change. The reason is a report. Flat timing across both levels
+       found nine pins per partition with no timed path because nothing
+       reads them, so 36 top registers and their wires served no function.
+       The partition is laid out and signed off again in this revision.
+     - ``make signoff`` from a clean checkout of the revision, flat
+       timing with no unread partition pin
+   * - The plan sized the ``trip_ready`` tree for 130 registers. The skid
+       data loads on every hand-over and does not use ``trip_ready``, so
+       the tree drives 66.
+     - minor
+     - The plan says 66.
+     - top setup at sign-off, deciding paths in the run record
+   * - The specification said that after a low cycle the skid word leaves
+       at the next high edge. With ``trip_ready`` low only at edge 3, the
+       output word leaves at edge 4, the skid word at 5 and the next word
+       at 6.
+     - minor
+     - The specification gives that order.
+     - test=toggle and test=stall, every result checked against the model
+   * - "Every top port is registered" also took in ``scan_en``,
+       ``scan_mode``, ``clk`` and ``rst_n``.
+     - minor
+     - The plan limits the sentence to the data and handshake ports.
+     - none needed
+   * - The plan still gave 138 north pins per partition and about 260
+       wires at the busiest north-band cut.
+     - minor
+     - 129 pins and about 245 wires.
+     - CI floorplan check (pin sides), top placement
+
+The reader found sound: every combination of output register, skid
+register, hand-over and ``trip_ready`` against the specification's table,
+one word every two cycles with ``trip_ready`` toggling, order and count
+over 3,000 random patterns, unchanged transfer edges with ``trip_ready``
+held high (so the 19 and 23 cycle totals stand), the readback and the drain
+before a packet, reset in mid-stream, earlier credit return under
+backpressure, the 4.46 ns inside for ``trip_ready``, and the field positions
+of the narrowed words.

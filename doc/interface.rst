@@ -342,9 +342,10 @@ full                   low             holds, and the new word goes into the ski
 Words leave in the order in which they were passed to the output stage.
 The skid register costs no cycle. While ``trip_ready`` stays high the
 stage passes one word per cycle straight to the output register. After a
-low cycle the skid word leaves at the next high edge and the following word
-at the edge after, so with ``trip_ready`` toggling every cycle the stream
-carries one word every two cycles, and no word is lost or repeated. A word
+low cycle the output word is transferred at the next high edge, the skid
+word at the high edge after it, and then one word at every high edge. With
+``trip_ready`` toggling every cycle the stream carries one word every two
+cycles, and no word is lost or repeated. A word
 counts as left on ``trip`` only once it has been transferred, so the skid
 register is part of the drain before a configuration packet.
 

@@ -31,8 +31,10 @@ The top has a north band, the row of partitions and a south band.
 * Each partition receives collection words and induction hits on its north
   edge and returns result and readback words on its south edge.
 * The south band has one station below each partition, the merge at the
-  centre, which serves its four FIFOs round robin, and the output register
-  in the middle third of the south edge.
+  centre, which serves its four FIFOs round robin, and the output stage in
+  the middle third of the south edge. The output stage is the output
+  register with a skid register behind it, and it is the only logic that
+  ``trip_ready`` reaches.
 
 Inside a partition, collection words enter an input FIFO. A hit reads its
 four words of the wire-pair table (``RM_IHPSG13_1P_512x64_c2_bm_bist``) on
@@ -186,6 +188,21 @@ this plan left open or settled differently.
   disorder and rate that the hit finder must keep (*Sambava-HCM interface*,
   section "Scrub and the time-order rule"). Within them the reference model
   is exact, and outside them results are free.
+* **Output stage with a skid register.** ``trip_ready`` arrives 3.8 ns
+  into the cycle. In the first version it selected the output register's
+  next word and also gated the pops of the merge FIFOs and the round robin,
+  so it decided the top's setup slack (+0.011 ns at sign-off, and between
+  -0.34 and +0.18 ns from one layout to the next). ``trip_ready`` now only
+  selects between holding and loading in the output register and the skid
+  register. The merge hands over a word only when the skid register was
+  empty after the previous edge, so it works from a register, and the
+  path from ``trip_ready`` is a buffer tree and a select at the pins. The
+  skid register adds no latency and loses no cycle.
+* **Partition data ports carry only what is read.** The plane bits and
+  reserved bits of the induction words, and bit 39 of the collection word
+  (1 in every word that the top sends), are not passed to the partitions.
+  ``col_data`` has 39 bits and ``ind_u_data`` and ``ind_v_data`` 36, which
+  saves 36 station registers and their wires.
 * **Configuration drain.** The top drains before and after every packet. A
   packet executes once all earlier results have left on ``trip``, and the
   streams open again only when the packet is complete. A readback then
@@ -378,7 +395,7 @@ pins are on one long edge of the macro (Metal2).
 * The macros take 465.28 um of the height, which leaves 609.72 um of cell
   rows above and below the table.
 
-The north gap carries 138 pins (collection, both induction interfaces,
+The north gap carries 129 pins (collection, both induction interfaces,
 clock, reset and scan) and the south gap 66 (result interface). The
 vertical layers Metal2 and Metal4 have a 0.48 um pitch, so 100 um gives 208
 tracks per layer and both pin groups fit on one layer.
@@ -387,10 +404,10 @@ The north band holds the hit input registers, the ``hit_c_ready`` logic,
 the configuration decoder, the top registers, the router, the multicast,
 the reset synchronizer and one station above each partition gap. The south
 band holds one station below each partition gap, the merge at the centre and
-the output register. The long buses run on Metal3 and Metal5 in the bands.
+the output stage. The long buses run on Metal3 and Metal5 in the bands.
 If each partition gets a separate copy of the three input interfaces, the
 busiest cut of the north band, just beside the centre, carries those of two
-partitions with their scan and reset wires (about 260, estimate). A 97.5 um
+partitions with their scan and reset wires (about 245, estimate). A 97.5 um
 band has 232 tracks per layer at the 0.42 um pitch, or 464 on Metal3 and
 Metal5 together. The runs from the centre to the outer stations are about
 2.4 mm.
@@ -447,7 +464,12 @@ Ports                              Edge   Budget outside the block
 
 The customer requirements give only the hit input delay and the trip output
 delay, and we apply the same outside share to the returning handshake. Each
-top port is driven by an ``sg13g2_buf_4`` and loaded with 15 fF.
+top port is driven by an ``sg13g2_buf_4`` and loaded with 15 fF. Every data
+and handshake port of the hit and trip streams is registered at its pins
+except ``hit_c_ready`` (the feedthrough above) and ``trip_ready``, which
+passes one select on its way into the output register and the skid
+register's valid bit. That leaves it 8.51 - 3.8 - 0.25 = 4.46 ns inside for
+a buffer tree to 66 registers.
 
 Each partition closes against the budgets on its ports alone. We derive
 them from the floorplan as follows.

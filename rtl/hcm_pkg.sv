@@ -26,6 +26,19 @@ package hcm_pkg;
   localparam logic [1:0] PLANE_C = 2'd2;
   localparam logic [1:0] PLANE_CFG = 2'd3;
 
+  // PARTITION PORTS
+  // Bit 39 is 1 in every collection word sent to a partition, so it is not passed.
+  localparam int COL_W = PLANE_LO + 1;                // hit word [38:0]
+  localparam int IND_HI = WIRE_HI;                    // induction ports carry [37:2]
+  localparam int IND_LO = CHARGE_LO;
+  localparam int IND_W = IND_HI - IND_LO + 1;
+  localparam int IND_WIRE_HI = WIRE_HI - IND_LO;
+  localparam int IND_WIRE_LO = WIRE_LO - IND_LO;
+  localparam int IND_TICK_HI = TICK_HI - IND_LO;
+  localparam int IND_TICK_LO = TICK_LO - IND_LO;
+  localparam int IND_CHARGE_HI = CHARGE_HI - IND_LO;
+  localparam int IND_CHARGE_LO = CHARGE_LO - IND_LO;
+
   // CONFIGURATION PACKET
   localparam logic [3:0] OP_REG_WRITE = 4'd1;
   localparam logic [3:0] OP_REG_READ = 4'd2;

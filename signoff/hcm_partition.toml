@@ -49,17 +49,6 @@ output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
-# UNREAD INPUTS
-[[allow]]
-what = "unread_input"
-names = ["ind_u_data[0]", "ind_u_data[1]", "ind_v_data[0]", "ind_v_data[1]"]
-reason = "bits [1:0] of a hit word are reserved and ignored (Interface, Hit word)"
-
-[[allow]]
-what = "unread_input"
-names = ["ind_u_data[38]", "ind_u_data[39]", "ind_v_data[38]", "ind_v_data[39]", "col_data[39]"]
-reason = "the top drops induction words of the wrong plane before they reach a partition, and the collection stream carries only planes 2 and 3, so bit 38 alone tells a hit from a packet"
-
 [[extra_bench]]
 top = "hcm_partition_tb"
 files = ["model/hcm_model.sv", "tb/hcm_tb_clock_reset.sv", "tb/hcm_partition_tb.sv"]

@@ -2,32 +2,26 @@
 module hcm_partition #(
   parameter int LANES = hcm_pkg::LANES
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        scan_mode,
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic                      scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0]  scan_in,       // chains are stitched in the layout
+  input  logic [3:0]                scan_in,     // chains are stitched in the layout
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [3:0]  scan_out,
-  input  logic        col_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [39:0] col_data,      // bit 39 is 1 for every word sent here
-  /* verilator lint_on UNUSEDSIGNAL */
-  output logic        col_ready,
-  input  logic        ind_u_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [39:0] ind_u_data,    // plane and reserved bits unused
-  /* verilator lint_on UNUSEDSIGNAL */
-  output logic        ind_u_ready,
-  input  logic        ind_v_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [39:0] ind_v_data,
-  /* verilator lint_on UNUSEDSIGNAL */
-  output logic        ind_v_ready,
-  output logic        res_valid,
-  output logic [63:0] res_data,
-  input  logic        res_ready
+  output logic [3:0]                scan_out,
+  input  logic                      col_valid,
+  input  logic [hcm_pkg::COL_W-1:0] col_data,    // hit word [38:0]
+  output logic                      col_ready,
+  input  logic                      ind_u_valid,
+  input  logic [hcm_pkg::IND_W-1:0] ind_u_data,  // hit word [37:2]
+  output logic                      ind_u_ready,
+  input  logic                      ind_v_valid,
+  input  logic [hcm_pkg::IND_W-1:0] ind_v_data,
+  output logic                      ind_v_ready,
+  output logic                      res_valid,
+  output logic [63:0]               res_data,
+  input  logic                      res_ready
 );
 
   import hcm_pkg::*;
@@ -35,15 +29,15 @@ module hcm_partition #(
   logic        reset_n;
 
   // collection input and FIFO
-  logic        col_word_valid;
-  logic [38:0] col_word;
-  logic        input_empty;
-  logic [38:0] input_head;
-  logic        next_present;
-  logic [38:0] next_word;
-  logic        next_hit;
-  logic        next_packet;
-  logic        consume;
+  logic             col_word_valid;
+  logic [COL_W-1:0] col_word;
+  logic             input_empty;
+  logic [COL_W-1:0] input_head;
+  logic             next_present;
+  logic [COL_W-1:0] next_word;
+  logic             next_hit;
+  logic             next_packet;
+  logic             consume;
 
   // configuration
   logic        packet_done;
@@ -178,7 +172,7 @@ module hcm_partition #(
   end
 
   always_ff @(posedge clk) begin
-    col_word <= col_data[38:0];
+    col_word <= col_data;
   end
 
   // INPUT FIFO
@@ -192,7 +186,7 @@ module hcm_partition #(
   assign next_packet = next_present && next_word[PLANE_LO];
   assign consume = start || packet_done;
 
-  hcm_fifo #(.WIDTH(39), .DEPTH(CREDITS)) u_input_fifo (
+  hcm_fifo #(.WIDTH(COL_W), .DEPTH(CREDITS)) u_input_fifo (
     .clk       (clk),
     .rst_n     (reset_n),
     .scan_en   (scan_en),
@@ -313,9 +307,9 @@ module hcm_partition #(
     .clk          (clk),
     .rst_n        (reset_n),
     .hit_valid    (ind_u_valid && ind_u_ready),
-    .hit_wire     (ind_u_data[WIRE_HI:WIRE_LO]),
-    .hit_tick     (ind_u_data[TICK_HI:TICK_LO]),
-    .hit_charge   (ind_u_data[CHARGE_HI:CHARGE_LO]),
+    .hit_wire     (ind_u_data[IND_WIRE_HI:IND_WIRE_LO]),
+    .hit_tick     (ind_u_data[IND_TICK_HI:IND_TICK_LO]),
+    .hit_charge   (ind_u_data[IND_CHARGE_HI:IND_CHARGE_LO]),
     .window_span  (window_span),
     .write_enable (u_insert_enable),
     .write_slot   (u_insert_slot),
@@ -326,9 +320,9 @@ module hcm_partition #(
     .clk          (clk),
     .rst_n        (reset_n),
     .hit_valid    (ind_v_valid && ind_v_ready),
-    .hit_wire     (ind_v_data[WIRE_HI:WIRE_LO]),
-    .hit_tick     (ind_v_data[TICK_HI:TICK_LO]),
-    .hit_charge   (ind_v_data[CHARGE_HI:CHARGE_LO]),
+    .hit_wire     (ind_v_data[IND_WIRE_HI:IND_WIRE_LO]),
+    .hit_tick     (ind_v_data[IND_TICK_HI:IND_TICK_LO]),
+    .hit_charge   (ind_v_data[IND_CHARGE_HI:IND_CHARGE_LO]),
     .window_span  (window_span),
     .write_enable (v_insert_enable),
     .write_slot   (v_insert_slot),

@@ -7,11 +7,11 @@ module hcm_north_station
 
   // FROM ROUTER AND MULTICAST
   input  logic             route_valid,
-  input  logic [HIT_W-1:0] route_data,
+  input  logic [COL_W-1:0] route_data,
   input  logic             cast_u_valid,
-  input  logic [HIT_W-1:0] cast_u_data,
+  input  logic [IND_W-1:0] cast_u_data,
   input  logic             cast_v_valid,
-  input  logic [HIT_W-1:0] cast_v_data,
+  input  logic [IND_W-1:0] cast_v_data,
 
   // CREDITS
   input  logic             take,
@@ -20,12 +20,12 @@ module hcm_north_station
 
   // TO PARTITION
   output logic             col_valid,
-  output logic [HIT_W-1:0] col_data,
+  output logic [COL_W-1:0] col_data,
   input  logic             col_ready,
   output logic             ind_u_valid,
-  output logic [HIT_W-1:0] ind_u_data,
+  output logic [IND_W-1:0] ind_u_data,
   output logic             ind_v_valid,
-  output logic [HIT_W-1:0] ind_v_data
+  output logic [IND_W-1:0] ind_v_data
 );
 
   localparam int CREDIT_W = $clog2(CREDITS + 1);

@@ -1,4 +1,4 @@
-// Round-robin merge of the partition FIFOs into the trip output register.
+// Round-robin merge of the partition FIFOs into the trip output and skid registers.
 module hcm_output_merge
   import hcm_pkg::*;
 #(
@@ -21,7 +21,8 @@ module hcm_output_merge
   // TRIP
   output logic                            trip_valid,
   output logic [OUT_W-1:0]                trip_data,
-  input  logic                            trip_ready
+  input  logic                            trip_ready,
+  output logic                            skid_valid
 );
 
   logic [PARTITIONS-1:0]            not_empty;
@@ -32,11 +33,15 @@ module hcm_output_merge
   logic [PARTITIONS-1:0]            served;
   logic [1:0]                       granted;
   logic [OUT_W-1:0]                 selected;
+  logic                             space;        // skid register empty after the last edge
   logic                             fresh_valid;
   logic [OUT_W-1:0]                 fresh_data;
+  logic                             handed;
   logic                             kept_valid;
   logic [OUT_W-1:0]                 kept_data;
-  logic                             load;
+  logic                             next_valid;
+  logic [OUT_W-1:0]                 next_data;
+  logic [OUT_W-1:0]                 skid_data;
 
   // FIFOS
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_fifo
@@ -90,28 +95,48 @@ module hcm_output_merge
     end
   end
 
-  // OUTPUT REGISTER
-  // trip_ready arrives late, so it is written as the last select, between a fresh word and the word that a stall keeps.
+  // HAND-OVER
+  // The top's readback is a single-cycle pulse that is not held. It is issued only once the pipeline is idle,
+  // so it always finds the skid register empty.
+  assign space = ~skid_valid;
   assign fresh_valid = readback_valid | ~merge_empty;
   assign fresh_data = readback_valid ? readback_word : selected;
-  assign kept_valid = trip_valid | fresh_valid;
+  assign handed = fresh_valid & space;
+  assign pop = grant & {PARTITIONS{space}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last <= '0;
+      space_return <= '0;
+    end else begin
+      if (|pop) begin
+        last <= granted;
+      end
+      space_return <= pop;
+    end
+  end
+
+  // OUTPUT AND SKID REGISTERS
+  // trip_ready arrives late, so it only selects between hold and load of these registers. The skid data takes every
+  // word handed over, and the skid valid bit says whether the word stayed there.
+  assign kept_valid = trip_valid | handed;
   assign kept_data = trip_valid ? trip_data : fresh_data;
-  assign load = ~trip_valid | trip_ready;
-  assign pop = grant & {PARTITIONS{load}};
+  assign next_valid = skid_valid | handed;
+  assign next_data = skid_valid ? skid_data : fresh_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trip_valid <= 1'b0;
       trip_data <= '0;
-      last <= '0;
-      space_return <= '0;
+      skid_valid <= 1'b0;
+      skid_data <= '0;
     end else begin
-      trip_valid <= trip_ready ? fresh_valid : kept_valid;
-      trip_data <= trip_ready ? fresh_data : kept_data;
-      if (|pop) begin
-        last <= granted;
+      trip_valid <= trip_ready ? next_valid : kept_valid;
+      trip_data <= trip_ready ? next_data : kept_data;
+      skid_valid <= trip_ready ? 1'b0 : skid_valid | (trip_valid & handed);
+      if (handed) begin
+        skid_data <= fresh_data;
       end
-      space_return <= pop;
     end
   end
 

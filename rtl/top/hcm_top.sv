@@ -40,12 +40,19 @@ module hcm_top
   logic [HIT_W-1:0]      collection_data;
 
   // ROUTING
+  // The router and multicast registers keep the whole word, and synthesis removes the bits that no station takes.
   logic [PARTITIONS-1:0]            route_valid;
-  logic [HIT_W-1:0]                 route_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [HIT_W-1:0]                 route_data;       // bit 39 not passed
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [PARTITIONS-1:0]            cast_u_valid;
-  logic [HIT_W-1:0]                 cast_u_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [HIT_W-1:0]                 cast_u_data;      // plane and reserved bits not passed
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [PARTITIONS-1:0]            cast_v_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [HIT_W-1:0]                 cast_v_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [PARTITIONS-1:0][9:0]       u_lo;
   logic [PARTITIONS-1:0][9:0]       u_hi;
   logic [PARTITIONS-1:0][9:0]       v_lo;
@@ -68,13 +75,13 @@ module hcm_top
   logic [PARTITIONS-1:0]            take;
   logic [PARTITIONS-1:0]            credit_next;
   logic [PARTITIONS-1:0]            col_valid;
-  logic [PARTITIONS-1:0][HIT_W-1:0] col_data;
+  logic [PARTITIONS-1:0][COL_W-1:0] col_data;
   logic [PARTITIONS-1:0]            col_ready;
   logic [PARTITIONS-1:0]            ind_u_valid;
-  logic [PARTITIONS-1:0][HIT_W-1:0] ind_u_data;
+  logic [PARTITIONS-1:0][IND_W-1:0] ind_u_data;
   logic [PARTITIONS-1:0]            ind_u_ready;
   logic [PARTITIONS-1:0]            ind_v_valid;
-  logic [PARTITIONS-1:0][HIT_W-1:0] ind_v_data;
+  logic [PARTITIONS-1:0][IND_W-1:0] ind_v_data;
   logic [PARTITIONS-1:0]            ind_v_ready;
   logic [PARTITIONS-1:0]            res_valid;
   logic [PARTITIONS-1:0][OUT_W-1:0] res_data;
@@ -86,6 +93,7 @@ module hcm_top
   logic [PARTITIONS-1:0][OUT_W-1:0] push_data;
   logic [PARTITIONS-1:0]            space_return;
   logic                             merge_empty;
+  logic                             skid_valid;
 
   // RESET
   hcm_reset_sync u_reset_sync (
@@ -206,7 +214,8 @@ module hcm_top
                        & ~(|res_valid)
                        & ~(|push)
                        & merge_empty
-                       & ~trip_valid;
+                       & ~trip_valid
+                       & ~skid_valid;
 
   hcm_config_decoder u_config (
     .clk                (clk),
@@ -237,11 +246,11 @@ module hcm_top
       .clk           (clk),
       .rst_n         (top_rst_n),
       .route_valid   (route_valid[p]),
-      .route_data    (route_data),
+      .route_data    (route_data[COL_W-1:0]),
       .cast_u_valid  (cast_u_valid[p]),
-      .cast_u_data   (cast_u_data),
+      .cast_u_data   (cast_u_data[IND_HI:IND_LO]),
       .cast_v_valid  (cast_v_valid[p]),
-      .cast_v_data   (cast_v_data),
+      .cast_v_data   (cast_v_data[IND_HI:IND_LO]),
       .take          (take[p]),
       .credit_next   (credit_next[p]),
       .credits_full  (credits_full[p]),
@@ -373,7 +382,8 @@ module hcm_top
     .readback_word  (readback_word),
     .trip_valid     (trip_valid),
     .trip_data      (trip_data),
-    .trip_ready     (trip_ready)
+    .trip_ready     (trip_ready),
+    .skid_valid     (skid_valid)
   );
 
 endmodule

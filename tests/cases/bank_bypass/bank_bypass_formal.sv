@@ -6,11 +6,11 @@ module bank_bypass_formal (
   input  logic        scan_mode,
   input  logic [3:0]  scan_in,
   input  logic        col_valid,
-  input  logic [39:0] col_data,
+  input  logic [38:0] col_data,
   input  logic        ind_u_valid,
-  input  logic [39:0] ind_u_data,
+  input  logic [35:0] ind_u_data,
   input  logic        ind_v_valid,
-  input  logic [39:0] ind_v_data,
+  input  logic [35:0] ind_v_data,
   input  logic        res_ready
 );
 

@@ -11,7 +11,7 @@ PART_NETLIST := $(PART_BUILD)/synth/hcm_partition.v
 PART_STAGES := 2_1_floorplan 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
 PART_DEFS := $(foreach stage,$(PART_STAGES),$(PART_RESULTS)/$(stage).def)
 
-.PHONY: synth-partition place-partition check-floorplan-partition check-floorplan-partition-bad eqcheck-partition
+.PHONY: synth-partition place-partition check-floorplan-partition check-floorplan-partition-bad equivalence-partition
 .PHONY: route-partition views-partition
 
 # SYNTHESIS
@@ -65,7 +65,7 @@ check-floorplan-partition-bad: $(PART_RESULTS)/2_floorplan.def $(PART_RESULTS)/3
 	diff tests/cases/rotated_table/expected_fails.txt $(PART_BAD)/rotated_table.fails
 
 # EQUIVALENCE
-eqcheck-partition: $(PART_RESULTS)/3_place.odb $(PART_NETLIST)
+equivalence-partition: $(PART_RESULTS)/3_place.odb $(PART_NETLIST)
 	$(call equivalence,hcm_partition,$(PART_SOURCES),$(PART_RESULTS)/3_place.odb,$(PART_BUILD)/synth/stages,$(PART_BUILD)/equivalence,$(EQUIVALENCE_JOBS)/hcm_partition.yaml,scan_out)
 
 # CLOCK TREE AND ROUTING
@@ -104,14 +104,17 @@ $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.def
 # Each corner is written in a session of its own, from the final database and
 # a copy of the SDC without its driving cells. With several corners loaded the
 # fast view takes the slow clock-to-output, and a driving cell on the clock
-# port would be counted into every arc.
+# port would be counted into every arc. The antenna data of every pin in the
+# abstract is then written afresh from the final DEF, so that the top's checks
+# see the same figures whichever tool wrote the abstract.
 PART_VIEWS := $(PART_BUILD)/views
 PART_VIEW_WORK := $(PART_VIEWS)/work
 PART_VIEW_FILES := $(PART_VIEWS)/hcm_partition.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/hcm_partition_$(corner).lib)
 
 views-partition: $(PART_VIEW_FILES)
 
-$(PART_VIEW_FILES) &: $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(PART_SDC)
+$(PART_VIEW_FILES) &: $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.spef $(PART_SDC) \
+  scripts/abstract_antennas.tcl flow/scripts/antennas.tcl
 	rm -rf $(PART_VIEW_WORK) && mkdir -p $(PART_VIEW_WORK)/results
 	cp $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(PART_VIEW_WORK)/results/
 	grep -v "^set_driving_cell" $(PART_SDC) > $(PART_VIEW_WORK)/results/6_final.sdc
@@ -120,4 +123,8 @@ $(PART_VIEW_FILES) &: $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $
 	    || { tail -20 $(PART_VIEW_WORK)/$$corner.log; exit 1; }; \
 	  cp $(PART_VIEW_WORK)/results/hcm_partition_$$corner.lib $(PART_VIEWS)/; \
 	done
-	cp $(PART_VIEW_WORK)/results/hcm_partition.lef $(PART_VIEWS)/
+	LEF_FILES="$(PART_LEFS)" FINAL_DEF=$(PART_RESULTS)/6_final.def ABSTRACT_LEF=$(PART_VIEW_WORK)/results/hcm_partition.lef \
+	  ABSTRACT_OUT=$(PART_VIEWS)/hcm_partition.lef timeout 600 openroad -no_init -no_splash -exit scripts/abstract_antennas.tcl \
+	  > $(PART_VIEW_WORK)/antennas.log 2>&1 || { tail -5 $(PART_VIEW_WORK)/antennas.log; exit 1; }
+	! grep -E "^\[(WARNING|ERROR)" $(PART_VIEW_WORK)/antennas.log
+	grep -E "^abstract antennas" $(PART_VIEW_WORK)/antennas.log

@@ -71,6 +71,9 @@ TOP_EARLY_INPUT = $(if $(wildcard $(TOP_PLACED)),$(TOP_PLACED),$(TOP_NETLIST))
 
 -include tools/top_flow.mk
 
+# The routing hook sources the diode procedures too.
+$(TOP_RESULTS)/5_1_grt.odb: flow/scripts/antennas.tcl
+
 .PHONY: synth-top partition-views place-top early-top route-top flat-timing flat-timing-bad level-figures
 
 synth-top: $(TOP_NETLIST)

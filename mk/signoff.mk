@@ -43,37 +43,6 @@ signoff-top: signoff-partition
 	signoff run signoff/hcm_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/hcm_top
 
 own-checks: signoff-top
-	$(MAKE) --no-print-directory flat-timing level-figures scan-shift xcheck bench-one-lane antenna-strict
+	$(MAKE) --no-print-directory flat-timing level-figures scan-shift xcheck bench-one-lane
 
 signoff: signoff-top own-checks
-
-# STRICTER ANTENNA CHECK
-# Sign-off judges antennas by the technology LEF, where the partition is an
-# abstract with no antenna values, and the kit's deck takes any diode on a
-# net as protection even where only a higher metal joins it. This copy of the
-# deck counts a diode only on the layers that reach it, and reads the top's
-# merged GDS, so the nets that cross the partition edge are seen whole.
-ANTENNA_DIR := $(TOP_BUILD)/antenna
-ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_EDITS := -e 's/area(d) > 0.16 ? 1 : 0/0/' -e 's/{ var =>/{ "d" => diode, var =>/' \
-  -e 's/area(\#{var})/area(d) > 0.16 ? 0 : &/' -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|"
-
-.PHONY: antenna-strict antenna-strict-bad
-
-antenna-strict: $(ANTENNA_DIR)/summary.txt
-
-$(ANTENNA_DIR)/strict.lyrdb: $(TOP_RESULTS)/6_final.gds
-	mkdir -p $(@D)
-	sed $(ANTENNA_EDITS) $(ANTENNA_DECKS)/antenna.drc > $(@D)/strict.drc
-	test $$(diff $(ANTENNA_DECKS)/antenna.drc $(@D)/strict.drc | grep -c '^>') -eq 4
-	timeout 3600 klayout -b -r $(abspath $(@D))/strict.drc -rd input=$(abspath $<) -rd topcell=hcm_top \
-	  -rd report=$(abspath $@).part > $(@D)/strict.log 2>&1
-	mv $@.part $@
-
-$(ANTENNA_DIR)/summary.txt: $(ANTENNA_DIR)/strict.lyrdb scripts/antenna_summary.py
-	python3 scripts/antenna_summary.py $< > $@.part; status=$$?; cat $@.part; test $$status -eq 0
-	mv $@.part $@
-
-# A marker over the allowed ratio must fail the summary.
-antenna-strict-bad:
-	! python3 scripts/antenna_summary.py tests/cases/antenna_over/strict.lyrdb

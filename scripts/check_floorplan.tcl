@@ -3,7 +3,6 @@ set gap_width 100.0
 set gap_tolerance 1.0
 set halo_x 5.0
 set halo_y 10.0
-set chains 4
 set table_channel 700.0
 set max_fanout 8
 set table_master RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -261,6 +260,7 @@ foreach inst [$block getInsts] {
 item [expr {$plain_flops == 0}] "scan flops" "[llength $scan_flops] scan flops, $plain_flops flops left unswapped"
 
 set reset_net [[$block findBTerm rst_n] getNet]
+set chains [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
 set lengths {}
 set visited 0
 for {set chain 0} {$chain < $chains} {incr chain} {

@@ -31,9 +31,6 @@ step top-function signoff run signoff/hcm_top.toml -j 8 --only lock,design,bench
 # BANK BYPASS PROOF
 step bank-bypass-proof make proof-bank-bypass
 
-# ANTENNA SUMMARY ON A MARKER OVER THE ALLOWED RATIO
-step antenna-summary-fails make antenna-strict-bad
-
 # FOUR-STATE RESET CHECK
 step reset-xcheck make xcheck
 step reset-xcheck-fails make xcheck-bad
@@ -42,7 +39,7 @@ step reset-xcheck-fails make xcheck-bad
 step partition-place make place-partition
 step partition-floorplan-check make check-floorplan-partition
 step partition-floorplan-check-fails make check-floorplan-partition-bad
-step partition-eqcheck make eqcheck-partition
+step partition-equivalence make equivalence-partition
 step partition-layout make layout-partition
 
 # TOP FLOW

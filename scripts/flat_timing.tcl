@@ -73,20 +73,29 @@ proc mean_register_clock {partition} {
   return [expr {$sum / $count}]
 }
 
-# Worst arrival at the partition edge, read at the cell pins that the
-# boundary net feeds on the far side: inside for an input, outside for an
-# output. It thus carries the wire on both sides of the pin.
-proc edge_arrival {pin direction kind} {
+# Cell pins that the boundary net feeds on the far side of the pin: inside
+# for an input, outside for an output.
+proc far_loads {pin direction} {
   set name [get_full_name $pin]
   if {$direction eq "input"} {
     set net [get_nets $name]
   } else {
     set net [get_nets -of_objects $pin]
   }
-  set times {}
+  set loads {}
   foreach load [get_pins -of_objects $net] {
     if {[get_property $load direction] ne "input"} continue
     if {[regexp {^u_partition\d/[^/]+$} [get_full_name $load]]} continue
+    lappend loads $load
+  }
+  return $loads
+}
+
+# Worst arrival at the partition edge, read at the far loads. It thus carries
+# the wire on both sides of the pin.
+proc edge_arrival {pin direction kind} {
+  set times {}
+  foreach load [far_loads $pin $direction] {
     foreach edge {rise fall} {
       set time [get_property $load arrival_${kind}_$edge]
       if {$time ne "" && abs($time) < 1e6} {
@@ -100,10 +109,23 @@ proc edge_arrival {pin direction kind} {
   return [expr {$kind eq "max" ? [tcl::mathfunc::max {*}$times] : [tcl::mathfunc::min {*}$times]}]
 }
 
+proc figure {value} {
+  if {$value eq ""} {
+    return "--"
+  }
+  return [format %.3f $value]
+}
+
+# A pin whose hold the constraints cut, as the shift-mode bound on rst_n
+# does, is held to its late path and its share, and that path is printed. An
+# output with no path at all, as a scan output whose port is cut in function
+# mode, is held to its share by arrival. A pin with no load on its far side
+# is unused. Any other pin fails, an input without a late path too.
 puts [format "%-34s %-4s %9s %9s %9s %9s" pin dir setup budget hold "hold bud"]
 set checked 0
-set untimed 0
-set untimed_pins {}
+set untimed {}
+set unused {}
+set cut {}
 foreach partition $partitions {
   set mean [mean_register_clock $partition]
   puts [format "%s: mean register clock arrival %.3f ns" $partition $mean]
@@ -111,52 +133,65 @@ foreach partition $partitions {
     set name [get_full_name $pin]
     if {[lindex [split $name /] end] in {clk scan_en scan_mode}} continue
     set direction [get_property $pin direction]
+    if {![llength [far_loads $pin $direction]]} {
+      lappend unused $name
+      continue
+    }
     set late [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
-    if {$late eq ""} {
-      incr untimed
-      lappend untimed_pins $name
-      continue
-    }
-    set setup [get_property $late slack]
-    set late_arrival [edge_arrival $pin $direction max]
     set early [lindex [find_timing_paths -through $pin -path_delay min -group_path_count 1] 0]
-    if {$early eq ""} {
-      incr untimed
-      lappend untimed_pins $name
-      continue
-    }
-    set hold [get_property $early slack]
+    set setup [expr {$late eq "" ? "" : [get_property $late slack]}]
+    set hold [expr {$early eq "" ? "" : [get_property $early slack]}]
+    set late_arrival [edge_arrival $pin $direction max]
     set early_arrival [edge_arrival $pin $direction min]
-    incr checked
-    if {$late_arrival eq "" || $early_arrival eq ""} {
-      # A path that meets no cell inside, such as a feedthrough, has no
-      # budget of its own and is held to its flat slack alone.
-      set miss [expr {$setup < 0 || $hold < 0}]
-      if {$miss} {
-        incr failures
-      }
-      puts [format "%-34s %-4s %9.3f %9s %9.3f %9s%s" $name [string range $direction 0 2] $setup -- $hold -- \
-        [expr {$miss ? "  MISS" : ""}]]
+    if {($late eq "" && ($direction eq "input" || $late_arrival eq "")) || ($early eq "" && $late_arrival eq "")} {
+      lappend untimed $name
       continue
     }
-    if {$direction eq "input"} {
-      set budget [expr {$outside - ($late_arrival - $mean)}]
-      set hold_budget [expr {$early_arrival - $mean}]
-    } else {
-      set budget [expr {$inside - ($late_arrival - $mean)}]
-      set hold_budget ""
+    incr checked
+
+    # A path that meets no cell inside, such as a feedthrough, has no budget
+    # of its own and is held to its flat slack alone.
+    set budget ""
+    set hold_budget ""
+    if {$late_arrival ne ""} {
+      set share [expr {$direction eq "input" ? $outside : $inside}]
+      set budget [expr {$share - ($late_arrival - $mean)}]
+      if {$direction eq "input" && $early_arrival ne ""} {
+        set hold_budget [expr {$early_arrival - $mean}]
+      }
     }
-    set miss [expr {$setup < 0 || $hold < 0 || $budget < 0 || ($hold_budget ne "" && $hold_budget < 0)}]
+    set note ""
+    if {$late ne "" && $early eq ""} {
+      lappend cut $name
+      set note "  hold cut"
+    } elseif {$late eq ""} {
+      set note "  by arrival"
+    }
+    set miss 0
+    foreach value [list $setup $hold $budget $hold_budget] {
+      if {$value ne "" && $value < 0} {
+        set miss 1
+      }
+    }
     if {$miss} {
       incr failures
+      append note "  MISS"
     }
-    puts [format "%-34s %-4s %9.3f %9.3f %9.3f %9s%s" $name [string range $direction 0 2] $setup $budget $hold \
-      [expr {$hold_budget eq "" ? "--" : [format %.3f $hold_budget]}] [expr {$miss ? "  MISS" : ""}]]
+    puts [format "%-34s %-4s %9s %9s %9s %9s%s" $name [string range $direction 0 2] [figure $setup] \
+      [figure $budget] [figure $hold] [figure $hold_budget] $note]
   }
 }
-puts "boundary pins checked: $checked, without a timed path: $untimed"
-if {$untimed} {
-  puts "without a timed path: [join $untimed_pins { }]"
+puts "boundary pins checked: $checked, without a timed path: [llength $untimed], unused: [llength $unused]"
+foreach {label pins} [list "without a timed path" $untimed unused $unused "hold cut by the constraints" $cut] {
+  if {[llength $pins]} {
+    puts "$label: [join $pins { }]"
+  }
+}
+if {[llength $untimed]} {
+  incr failures
+}
+foreach name $cut {
+  report_checks -through [get_pins $name] -path_delay max -digits 3
 }
 
 # CLOCK ACROSS LEVELS

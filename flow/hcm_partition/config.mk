@@ -49,6 +49,12 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# The pins are placed by the time global placement starts, so their diodes
+# are fixed there. Port buffering in the same stage moves them behind the new
+# buffers, and the hook puts them back before repair.
+export PRE_GLOBAL_PLACE_TCL = $(HCM_SCRIPTS)/partition_pin_diodes.tcl
+export PRE_RESIZE_TCL = $(HCM_SCRIPTS)/partition_pin_diodes.tcl
+
 # STAGE INPUTS
 # The configuration and the hooks below are no inputs of their stages in the
 # stock flow.
@@ -56,5 +62,6 @@ ifneq ($(RESULTS_DIR),)
 $(RESULTS_DIR)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(POST_FLOORPLAN_TCL) $(MAKE_TRACKS) $(FASTROUTE_TCL)
 $(RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(RESULTS_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
-$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
+$(RESULTS_DIR)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(HCM_SCRIPTS)/antennas.tcl $(POST_GLOBAL_PLACE_TCL)
+$(RESULTS_DIR)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 endif

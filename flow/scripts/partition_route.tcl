@@ -9,37 +9,22 @@ if {![grt::have_routes]} {
   source $::env(FASTROUTE_TCL)
   set_global_routing_layer_adjustment Metal2 0.60
 
-  # PORT DIODES
-  # The partition's abstract carries no antenna values, so the top cannot see
-  # its wires charging the gates behind our input pins. Each input gets a
-  # diode beside the load nearest its pin.
-  set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  set count 0
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set pin_box [$bterm getBBox]
-    set nearest ""
-    set best 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [[$iterm getInst] getLocation] x y
-      set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-      if {$nearest eq "" || $distance < $best} {
-        set nearest $iterm
-        set best $distance
-      }
+  # PIN DIODES
+  # A diode that repair took off the net of its pin goes back to it, and the
+  # one beside the clock pin joins its net only now, behind the tree.
+  set joined 0
+  foreach inst [$block getInsts] {
+    set pin [odb::dbStringProperty_find $inst pin]
+    if {$pin eq "NULL"} continue
+    set net [[$block findBTerm [$pin getValue]] getNet]
+    set diode_pin [$inst findITerm A]
+    if {[$diode_pin getNet] ne $net} {
+      $diode_pin disconnect
+      $diode_pin connect $net
+      incr joined
     }
-    if {$nearest eq ""} continue
-    set inst [odb::dbInst_create $block $diode "port_diode_[incr count]"]
-    $inst setLocation {*}[[$nearest getInst] getLocation]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
   }
-  global_connect
-  detailed_placement
-  puts "port diodes: $count"
+  puts "pin diodes: $joined joined their pin nets"
   return
 }
 

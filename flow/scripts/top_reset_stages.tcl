@@ -38,11 +38,22 @@ for {set p 0} {$p < 4} {incr p} {
   set stage_net [[$flop findITerm Q] getNet]
 
   # The bypass multiplexer is the stage register's one load besides the scan
-  # input of the next register in its chain.
+  # input of the next register in its chain. Timing-driven placement may have
+  # put buffers between the two, and they move with the pair.
   set loads {}
-  foreach iterm [$stage_net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
-      lappend loads [$iterm getInst]
+  set buffers {}
+  set nets [list $stage_net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend loads $inst
+      }
     }
   }
   if {[llength $loads] != 1} {
@@ -51,7 +62,7 @@ for {set p 0} {$p < 4} {incr p} {
   set mux [lindex $loads 0]
 
   # The tie cell on the register's D input moves with it.
-  set moved [list $mux $flop]
+  set moved [list $mux {*}$buffers $flop]
   foreach iterm [[[$flop findITerm D] getNet] getITerms] {
     if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
       lappend moved [$iterm getInst]

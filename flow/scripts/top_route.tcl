@@ -11,50 +11,130 @@ if {![grt::have_routes]} {
   set_global_routing_layer_adjustment Metal2 0.6
   set_global_routing_layer_adjustment Metal3 0.1
   set_global_routing_layer_adjustment Metal5 0.0
+  return
+}
 
-  # PARTITION DIODES
-  # The abstract that the top was placed with has no antenna values, so the
-  # router cannot see the gates behind the partition pins. Every partition
-  # input gets a diode just outside its pin, and every gate that a partition
-  # output drives gets one beside it.
-  set dbu [$block getDbUnitsPerMicron]
-  set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  set count 0
-  foreach partition [$block getInsts] {
-    if {[[$partition getMaster] getName] ne "hcm_partition"} continue
-    set outline [$partition getBBox]
-    foreach iterm [$partition getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set places {}
-      if {[$iterm isInputSignal]} {
-        set pin [$iterm getBBox]
-        if {[$pin yMin] - [$outline yMin] > [$outline yMax] - [$pin yMax]} {
-          set y [expr {[$outline yMax] + 2 * $dbu}]
-        } else {
-          set y [expr {[$outline yMin] - 6 * $dbu}]
-        }
-        lappend places [list [$pin xMin] $y]
-      } else {
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "hcm_partition"} {
-            lappend places [[$load getInst] getLocation]
+# PARTITION ANTENNA DATA
+# The database holds the partition as the placement views drew it, without
+# antenna data, so its pins take the figures of the routed abstract here.
+# The checker then sees the gates behind each partition input, the diode
+# beside it and the drivers behind each output, each from the layer where
+# it joins the pin.
+set db [ord::get_db]
+set tech [$db getTech]
+set partition [$db findMaster hcm_partition]
+set abstract [lsearch -inline -glob $::env(ADDITIONAL_LEFS) */hcm_partition.lef]
+set pin_data {}
+set file [open $abstract]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+  if {[regexp {^\s*(ANTENNA\w+AREA)\s+(\S+)\s+LAYER\s+(\S+)} $line -> key value layer]} {
+    dict lappend pin_data $pin [list $key $value $layer]
+  }
+}
+close $file
+set modelled [lsearch -all [lmap mterm [$partition getMTerms] {$mterm hasDefaultAntennaModel}] 1]
+if {[llength $modelled]} {
+  puts "partition antenna data: read with the views"
+} else {
+  dict for {pin entries} $pin_data {
+    set mterm [$partition findMTerm $pin]
+    foreach entry $entries {
+      lassign $entry key value layer
+      set layer [$tech findLayer $layer]
+      switch -- $key {
+        ANTENNAPARTIALMETALAREA { $mterm addPartialMetalAreaEntry $value $layer }
+        ANTENNAPARTIALCUTAREA { $mterm addPartialCutAreaEntry $value $layer }
+        ANTENNADIFFAREA { $mterm addDiffAreaEntry $value $layer }
+        ANTENNAGATEAREA {
+          if {![$mterm hasDefaultAntennaModel]} {
+            $mterm createDefaultAntennaModel
           }
+          [$mterm getDefaultAntennaModel] addGateAreaEntry $value $layer
         }
-      }
-      foreach place $places {
-        set inst [odb::dbInst_create $block $diode "partition_diode_[incr count]"]
-        $inst setLocation {*}$place
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $net
       }
     }
   }
+  puts "partition antenna data: [dict size $pin_data] pins from $abstract"
+}
+
+# DIODES BEHIND PARTITION OUTPUTS
+# The checker leaves out the partition's own metal below the layer where its
+# driver joins the pin. Where that metal alone takes the gates at the top
+# past 30% of the cumulative limit, the margin that antenna repair keeps,
+# each gate gets a diode on the nearest free site, fixed before the
+# legalizer runs. Every other partition net is left to antenna repair. This
+# waits for the routes because the repair after global routing often puts a
+# hold buffer between a partition output and its station register.
+source [file join [file dirname [info script]] antennas.tcl]
+set cell_areas [lef_antenna_areas $::env(SC_LEF)]
+set dbu [$block getDbUnitsPerMicron]
+set diode [$db findMaster sg13g2_antennanp]
+set limit [[[$tech findLayer Metal2] getDefaultAntennaRule] getCAR]
+set needed {}
+set worst {0 ""}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hcm_partition"} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || ![dict exists $pin_data $pin]} continue
+    set joined ""
+    foreach entry [dict get $pin_data $pin] {
+      lassign $entry key value layer
+      if {$key eq "ANTENNADIFFAREA" && $joined eq ""} {
+        set joined [[$tech findLayer $layer] getNumber]
+      }
+    }
+    set metal 0.0
+    foreach entry [dict get $pin_data $pin] {
+      lassign $entry key value layer
+      if {$key eq "ANTENNAPARTIALMETALAREA" && ($joined eq "" || [[$tech findLayer $layer] getNumber] < $joined)} {
+        set metal [expr {$metal + $value}]
+      }
+    }
+    set gates {}
+    set gate_area 0.0
+    foreach load [$net getITerms] {
+      set key [list [[[$load getInst] getMaster] getName] [[$load getMTerm] getName] gate]
+      if {![$load isInputSignal] || ![dict exists $cell_areas $key]} continue
+      lappend gates $load
+      set gate_area [expr {$gate_area + [dict get $cell_areas $key]}]
+    }
+    if {$gate_area == 0} continue
+    set ratio [expr {$metal / $gate_area}]
+    if {$ratio > [lindex $worst 0]} {
+      set worst [list $ratio "[$inst getName]/$pin"]
+    }
+    if {$ratio > 0.3 * $limit} {
+      lappend needed {*}$gates
+    }
+  }
+}
+
+if {[llength $needed]} {
+  set taken [lmap inst [$block getInsts] {$inst getBBox}]
+  global_route -start_incremental
+  foreach gate $needed {
+    set box [$gate getBBox]
+    set site [nearest_free_site $block $diode [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] $taken [expr {40 * $dbu}]]
+    if {$site eq ""} {
+      utl::error FLW 970 "no free site for a diode within 40 um of [[$gate getInst] getName]"
+    }
+    lassign $site distance x y orient
+    set cell [odb::dbInst_create $block $diode "partition_diode_[expr {[lsearch $needed $gate] + 1}]"]
+    $cell setOrient $orient
+    $cell setLocation $x $y
+    $cell setPlacementStatus FIRM
+    [$cell findITerm A] connect [$gate getNet]
+    lappend taken [$cell getBBox]
+  }
   global_connect
   detailed_placement
-  puts "partition diodes: $count"
-  return
+  global_route -end_incremental
 }
+puts [format "partition diodes: %d, largest share of partition metal %.1f (%s)" [llength $needed] {*}$worst]
 
 # ANTENNAS
 # A ratio margin of 30% leaves room for what detailed routing adds.

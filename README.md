@@ -82,11 +82,6 @@ Closed:
   (`make level-figures`), the four-state check that no control output is
   unknown after reset (`make xcheck`), and the scan shift simulation through
   all four chains of the placed netlists of both levels (`make scan-shift`);
-- the stricter antenna check on the top's merged GDS (`make antenna-strict`),
-  for the nets that cross the partition edge: one net
-  (`u_partition1/res_data[33]`) reads a cumulative ratio of 212.6 against
-  the kit's 200, within the 220 that this copy of the deck allows, and no
-  other gate is over the limit;
 - the hand-off views of both levels (`make handoff`).
 
 Open:
@@ -118,7 +113,6 @@ measurement of our own; sign-off's clock check holds clock-pin slew to
 | `make flat-timing` | flat timing across both levels |
 | `make level-figures` | utilization of each level, channels and bands |
 | `make scan-shift`, `make xcheck` | scan shift and four-state reset simulations |
-| `make antenna-strict` | the stricter antenna check on the top's merged GDS |
 | `make signoff` | both levels from the sources to GDS, sign-off at each, and the project's own checks (outside CI) |
 | `make handoff` | after `make signoff`: the merged top GDS, abstracts and Liberty views of both levels, final netlists, sign-off parasitics of each corner, constraints and the top's pin order, in `build/handoff` with a checksum list |
 

@@ -157,8 +157,10 @@ $(TOP_HANDOFF_VIEW_FILES) &: $(TOP_FINAL) $(TOP_SDC)
 	cp $(TOP_VIEW_WORK)/results/hcm_top.lef $(TOP_HANDOFF_VIEWS)/
 
 # PIN ORDER
-$(HANDOFF)/pins/hcm_top_pins.csv: $(TOP_RESULTS)/6_final.odb scripts/pin_order.tcl
-	mkdir -p $(@D)
-	PIN_DATABASE=$< PIN_ORDER=$@ timeout 300 $(TOP_PNR) -exit scripts/pin_order.tcl > $@.log 2>&1 \
-	  || { grep FAIL $@.log; exit 1; }
-	grep "^PIN ORDER" $@.log
+# The layout databases open only in the layout tool that wrote them.
+# $(call pin-order,DATABASE,EDGES,FILE)
+define pin-order
+PIN_DATABASE=$(1) PIN_EDGES="$(2)" PIN_ORDER=$(3) timeout 300 $(TOP_PNR) -exit scripts/pin_order.tcl > $(3).log 2>&1 \
+  || { grep FAIL $(3).log; exit 1; }
+grep "^PIN ORDER" $(3).log
+endef

@@ -43,6 +43,43 @@ signoff-top: signoff-partition
 	signoff run signoff/hcm_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/hcm_top
 
 own-checks: signoff-top
-	$(MAKE) --no-print-directory flat-timing level-figures scan-shift xcheck bench-one-lane
+	$(MAKE) --no-print-directory flat-timing level-figures scan-shift xcheck bench-one-lane antenna-top
 
 signoff: signoff-top own-checks
+
+# KIT ANTENNA DECK ON THE MERGED TOP
+# Sign-off's antenna check reads the gate and diffusion areas of the partition
+# pins from the abstract but leaves out the partition's own metal on a pin
+# net. The kit's deck, unchanged and at its own limits, reads the merged GDS,
+# where both levels of every crossing net are drawn.
+ANTENNA_DIR := $(TOP_BUILD)/antenna
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+
+.PHONY: antenna-top antenna-top-bad
+
+antenna-top: $(ANTENNA_DIR)/antenna.lyrdb
+	$(PYTHON_EXE) scripts/count_markers.py $< | tee $(ANTENNA_DIR)/summary.txt; test $${PIPESTATUS[0]} -eq 0
+
+$(ANTENNA_DIR)/antenna.lyrdb: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	timeout 3600 klayout -b -r $(ANTENNA_DECK) -rd input=$(abspath $<) -rd topcell=hcm_top -rd threads=$(SIGNOFF_THREADS) \
+	  -rd report=$(abspath $@).part > $(@D)/deck.log 2>&1
+	mv $@.part $@
+
+# One marker must fail the count.
+antenna-top-bad:
+	! $(PYTHON_EXE) scripts/count_markers.py tests/cases/antenna_marker/antenna.lyrdb
+
+# EXTRA DRC RULES ON THE TOP
+# Whole runs leave the kit's extra rules out at the top, as a release over
+# 10,000 cells does. They run once on the final layout, from a copy of the
+# configuration with the rules turned on.
+EXTRA_DRC := $(BUILD)/signoff_extra_drc
+
+.PHONY: drc-extra-top
+
+drc-extra-top:
+	mkdir -p $(EXTRA_DRC)
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/hcm_top.toml > $(EXTRA_DRC)/hcm_top.toml
+	grep -q "^extra_rules = true" $(EXTRA_DRC)/hcm_top.toml
+	signoff run $(EXTRA_DRC)/hcm_top.toml -j $(SIGNOFF_THREADS) --only drc --out $(EXTRA_DRC)/hcm_top

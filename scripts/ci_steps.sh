@@ -31,6 +31,9 @@ step top-function signoff run signoff/hcm_top.toml -j 8 --only lock,design,bench
 # BANK BYPASS PROOF
 step bank-bypass-proof make proof-bank-bypass
 
+# ANTENNA MARKER COUNT ON A REPORT WITH ONE MARKER
+step antenna-count-fails make antenna-top-bad
+
 # FOUR-STATE RESET CHECK
 step reset-xcheck make xcheck
 step reset-xcheck-fails make xcheck-bad

@@ -434,9 +434,13 @@ partition ``ind_u_ready``, ``ind_v_ready`` rise      260
 ``hit_c_ready`` can first be high                   262
 ==================================================  ===========================
 
-The first transfer on any hit stream can therefore happen at edge 263. In
-``scan_mode`` every stage of the release is bypassed and each step comes
-earlier (the hit streams open four edges earlier).
+The first transfer on any hit stream can therefore happen at edge 263.
+``hit_u_ready`` and ``hit_v_ready`` stay low one edge longer when a
+collection word was offered and refused at edge 262 (see Acceptance and
+throughput), and ``col_ready`` returns to low after edge 268 only while
+the partition has received no word. In ``scan_mode`` every stage of the
+release is bypassed and each step comes earlier (the hit streams open four
+edges earlier).
 
 A reset returns every register to its reset value, empties every FIFO and station, drops every word in
 flight, and starts the bank clear. The table keeps its contents, except a

@@ -15,7 +15,8 @@ BENCH_FILES := model/hcm_model.sv tb/hcm_tb_pkg.sv tb/hcm_tb_clock_reset.sv tb/h
 PARTITION_BENCH_FILES := model/hcm_model.sv tb/hcm_tb_clock_reset.sv tb/hcm_partition_tb.sv
 
 BENCH_RUNS := test=workload test=burst test=conflict test=backpressure test=config test=edges \
-              test=lead test=malformed test=reset test=random,seed=1 test=random,seed=2 test=random,seed=3
+              test=lead test=malformed test=reset test=random,seed=1 test=random,seed=2 test=random,seed=3 \
+              test=toggle test=stall test=random_ready
 BENCH_ONE_LANE_RUNS := test=workload test=burst test=lead
 PARTITION_BENCH_RUNS := test=behind test=readback test=credits test=scrub test=bypass
 
@@ -52,13 +53,13 @@ endef
 .PHONY: bench bench-build bench-one-lane bench-partition
 
 bench-build:
-	$(call bench_build,$(BENCH_BUILD)/two_lane,,hcm_tb,$(BENCH_FILES))
+	$(call bench_build,$(BENCH_BUILD)/two_lane,+define+HCM_PARTITION_PORTS,hcm_tb,$(BENCH_FILES))
 
 bench: bench-build
 	$(call bench_runs,$(BENCH_BUILD)/two_lane,$(BENCH_RUNS))
 
 bench-one-lane:
-	$(call bench_build,$(BENCH_BUILD)/one_lane,+define+HCM_ONE_LANE,hcm_tb,$(BENCH_FILES))
+	$(call bench_build,$(BENCH_BUILD)/one_lane,+define+HCM_ONE_LANE +define+HCM_PARTITION_PORTS,hcm_tb,$(BENCH_FILES))
 	$(call bench_runs,$(BENCH_BUILD)/one_lane,$(BENCH_ONE_LANE_RUNS))
 
 bench-partition:

@@ -43,7 +43,7 @@ signoff-top: signoff-partition
 	signoff run signoff/hcm_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/hcm_top
 
 own-checks: signoff-top
-	$(MAKE) --no-print-directory flat-timing level-figures scan-shift xcheck bench-one-lane antenna-top
+	$(MAKE) --no-print-directory flat-timing level-figures scan-shift xcheck bench bench-one-lane antenna-top
 
 signoff: signoff-top own-checks
 

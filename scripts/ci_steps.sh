@@ -28,6 +28,10 @@ step() {
 step partition-function signoff run signoff/hcm_partition.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_partition
 step top-function signoff run signoff/hcm_top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
+# BENCH RUNS OUTSIDE SIGN-OFF'S TWELVE
+# The result stream runs and the reset edges at the partition ports
+step top-bench make bench
+
 # BANK BYPASS PROOF
 step bank-bypass-proof make proof-bank-bypass
 

@@ -52,6 +52,17 @@ set failures 0
 if {[sta::worst_slack_cmd max] < 0} { incr failures }
 if {[sta::worst_slack_cmd min] < 0} { incr failures }
 
+# TOP PORTS
+# Worst setup path of each stream's handshake at the top's pins
+foreach port {hit_u_valid hit_v_valid hit_c_valid hit_c_data[*] trip_ready} {
+  puts "from top port $port"
+  report_checks -from [get_ports $port] -path_delay max -format end -digits 3
+}
+foreach port {hit_u_ready hit_v_ready hit_c_ready trip_valid trip_data[*]} {
+  puts "to top port $port"
+  report_checks -to [get_ports $port] -path_delay max -format end -digits 3
+}
+
 # BUDGETS
 # Both shares count from the mean clock arrival at the partition's own
 # registers. The outside share bounds the arrival at a partition input, the

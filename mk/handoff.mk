@@ -1,14 +1,17 @@
 # HAND-OFF
 # What chip integration takes: the merged top GDS with its four partitions,
 # the abstracts and timing views of both levels, the final netlists, the
-# parasitics of each corner, the constraints and the top's pin order.
+# parasitics of each corner, the constraints and the pin orders.
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: handoff
+.PHONY: handoff pin-orders pin-orders-write pin-orders-update pin-orders-bad
 
 # The parasitics are sign-off's extraction of each corner, so the hand-off
-# follows a whole sign-off run of both levels.
-handoff: $(TOP_HANDOFF_VIEW_FILES) $(PART_VIEW_FILES) $(HANDOFF)/pins/hcm_top_pins.csv
+# follows a whole sign-off run of both levels. The SDCs count the budgets
+# from the layout's mean clock arrival through the sign-off command's helper,
+# so sign-off's resolved copy of each mode and corner, which names its
+# reference pin and needs nothing else, goes along with them.
+handoff: $(TOP_HANDOFF_VIEW_FILES) $(PART_VIEW_FILES) pin-orders
 	rm -rf $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc)
 	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc)
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/gds/hcm_top.gds
@@ -25,5 +28,59 @@ handoff: $(TOP_HANDOFF_VIEW_FILES) $(PART_VIEW_FILES) $(HANDOFF)/pins/hcm_top_pi
 	  done; \
 	done
 	cp constraints/*.sdc $(HANDOFF)/sdc/
+	for level in top partition; do \
+	  for mode in func shift; do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	      cp $(BUILD)/signoff/hcm_$$level/timing/$$mode/$$corner/effective.sdc \
+	        $(HANDOFF)/sdc/hcm_$$level.$$mode.$$corner.resolved.sdc || exit 1; \
+	    done; \
+	  done; \
+	done
+	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!pins' || echo ' with uncommitted changes')"; \
+	  for level in top partition; do \
+	    echo "hcm_$$level sign-off $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	      $(BUILD)/signoff/hcm_$$level/report.json)"; \
+	  done; } > $(HANDOFF)/source.txt
+	cat $(HANDOFF)/source.txt
 	cd $(HANDOFF) && find gds lef lib netlist spef sdc pins -type f ! -name "*.log" | sort | xargs sha256sum > manifest.txt
 	cat $(HANDOFF)/manifest.txt
+
+# PIN ORDERS
+# The neighbours work from the copies committed in pins/, so a layout that
+# moves a pin stops the hand-off until its orders are committed again
+# (make pin-orders-update, then review the diff).
+PIN_FILES := hcm_top_north.csv hcm_top_south.csv hcm_partition.csv
+PIN_REFERENCE ?= pins
+
+# $(call pin-compare,REFERENCE_DIR)
+define pin-compare
+status=0; \
+for file in $(PIN_FILES); do \
+  diff $(1)/$$file $(HANDOFF)/pins/$$file || { echo "PIN ORDER FAIL: $(HANDOFF)/pins/$$file differs from $(1)/$$file"; status=1; }; \
+done; \
+test $$status -eq 0
+endef
+
+pin-orders-write: $(TOP_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.odb scripts/pin_order.tcl
+	rm -rf $(HANDOFF)/pins && mkdir -p $(HANDOFF)/pins
+	$(call pin-order,$(TOP_RESULTS)/6_final.odb,north,$(HANDOFF)/pins/hcm_top_north.csv)
+	$(call pin-order,$(TOP_RESULTS)/6_final.odb,south,$(HANDOFF)/pins/hcm_top_south.csv)
+	$(call pin-order,$(PART_RESULTS)/6_final.odb,,$(HANDOFF)/pins/hcm_partition.csv)
+
+pin-orders: pin-orders-write
+	$(call pin-compare,$(PIN_REFERENCE))
+	@echo "PIN ORDER PASS: $(PIN_FILES) as committed in $(PIN_REFERENCE)"
+
+pin-orders-update: pin-orders-write
+	cp $(addprefix $(HANDOFF)/pins/,$(PIN_FILES)) pins/
+
+# Two pins of the north edge traded places in a copy of the committed
+# orders must fail the compare.
+PIN_BAD := $(BUILD)/pin_orders_bad
+
+pin-orders-bad: pin-orders-write
+	rm -rf $(PIN_BAD) && cp -r pins $(PIN_BAD)
+	awk -F, -v OFS=, 'NR == FNR { if (FNR == 3) first = $$3; if (FNR == 4) second = $$3; next } \
+	  FNR == 3 { $$3 = second } FNR == 4 { $$3 = first } { print }' \
+	  pins/hcm_top_north.csv pins/hcm_top_north.csv > $(PIN_BAD)/hcm_top_north.csv
+	! { $(call pin-compare,$(PIN_BAD)); }

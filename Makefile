@@ -29,7 +29,10 @@ help:
 	@echo "make place-partition    partition through global placement"
 	@echo "make place-top          top through global placement"
 	@echo "make signoff            every level to GDS, sign-off and own checks (outside CI)"
+	@echo "make antenna-top        the kit's antenna deck on the merged top GDS"
+	@echo "make drc-extra-top      the kit's extra DRC rules on the top, once on the final layout"
 	@echo "make handoff            hand-off views of both levels, after make signoff"
+	@echo "make pin-orders         pin orders of both levels against the committed copies in pins/"
 
 ci:
 	bash scripts/ci_steps.sh

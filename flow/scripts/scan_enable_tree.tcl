@@ -24,9 +24,10 @@ proc split_loads {loads fanout} {
                  [split_loads [lrange $sorted $cut end] $fanout]]
 }
 
+# The pin's antenna diode stays on the port net and is no load of the tree.
 set loads {}
 foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal]} {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
     lassign [[$iterm getInst] getLocation] x y
     lappend loads [list $iterm $x $y]
   }
@@ -40,7 +41,7 @@ while {[llength $loads] > 1} {
   foreach group [split_loads $loads $fanout] {
     set name "scan_en_tree_[incr count]"
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_out"]
     set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
     $buffer setLocation $x $y

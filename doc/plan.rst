@@ -197,7 +197,11 @@ this plan left open or settled differently.
   register. The merge hands over a word only when the skid register was
   empty after the previous edge, so it works from a register, and the
   path from ``trip_ready`` is a buffer tree and a select at the pins. The
-  skid register adds no latency and loses no cycle.
+  skid register adds no latency and loses no cycle. The top's own readback
+  word is registered in the north band before it is handed over. Its select
+  had run from the held packet through the decode to the output register
+  across the strip, and one layout missed setup there by 0.486 ns at sign-off
+  (run record *Closure revision*).
 * **Partition data ports carry only what is read.** The plane bits and
   reserved bits of the induction words, and bit 39 of the collection word
   (1 in every word that the top sends), are not passed to the partitions.

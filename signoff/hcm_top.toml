@@ -43,6 +43,12 @@ ports = ["scan_in*"]
 stage = "layout"
 reason = "the top's four chain segments are stitched between the scan_in ports and u_partition0 after global placement, so the partition's scan inputs move from those ports to the segment ends; with scan_en low the partition's scan flops take D and never read them"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["hit_u_data[0]", "hit_u_data[1]", "hit_v_data[0]", "hit_v_data[1]"]
+reason = "bits [1:0] of a hit word are reserved and ignored (Interface, Hit word), and the induction words that go to the partitions carry only wire, tick and charge (Interface, Partition ports)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

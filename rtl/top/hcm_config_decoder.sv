@@ -76,7 +76,7 @@ module hcm_config_decoder
 
   // SEQUENCE
   // The idle flag is registered and lags the pipeline by one cycle. SETTLE skips that stale cycle after a packet
-  // has been sent or a readback loaded.
+  // has been sent or a readback registered.
   always_comb begin
     state_next = state;
     case (state)
@@ -118,7 +118,6 @@ module hcm_config_decoder
   assign executing = state == STATE_EXECUTE;
   assign forward = executing & to_partition;
   assign forward_mask = (target == TARGET_ALL) ? '1 : PARTITIONS'(1) << target[1:0];
-  assign readback_valid = executing & top_read;
   assign error_event = executing & ~to_partition & ~top_read & ~top_write;
   assign config_done = (executing & ~to_partition & ~top_read) | ((state == STATE_COMPLETE) & drained);
 
@@ -185,6 +184,18 @@ module hcm_config_decoder
     end
   end
 
-  assign readback_word = {KIND_REGISTER, TARGET_TOP, address[8:0], 34'd0, read_value};
+  // The word is registered here, in the north band, because its select runs
+  // from the held packet to the output register in the south band.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readback_valid <= 1'b0;
+      readback_word <= '0;
+    end else begin
+      readback_valid <= executing & top_read;
+      if (executing && top_read) begin
+        readback_word <= {KIND_REGISTER, TARGET_TOP, address[8:0], 34'd0, read_value};
+      end
+    end
+  end
 
 endmodule

@@ -214,6 +214,7 @@ module hcm_top
                        & ~(|res_valid)
                        & ~(|push)
                        & merge_empty
+                       & ~readback_valid
                        & ~trip_valid
                        & ~skid_valid;
 

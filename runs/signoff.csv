@@ -2,32 +2,32 @@ name,figure,value
 hcm_partition,bench_hits_per_kcycle,1000
 hcm_partition,bench_lanes,2
 hcm_partition,bench_latency_max_cycles,19
-hcm_partition,cell_area_um2,242709
+hcm_partition,cell_area_um2,244280
 hcm_partition,core_area_um2,1.49837e+06
 hcm_partition,die_area_um2,1.5296e+06
 hcm_partition,excepted_endpoints,0
 hcm_partition,exceptions,4
-hcm_partition,hold_slack_ns,0.07291
+hcm_partition,hold_slack_ns,0.087515
 hcm_partition,period_ns,8.51
-hcm_partition,power_mw,32.1156
-hcm_partition,setup_slack_ns,1.94046
-hcm_partition,synth_cells,8285
+hcm_partition,power_mw,32.2893
+hcm_partition,setup_slack_ns,1.61488
+hcm_partition,synth_cells,8335
 hcm_partition,timed_endpoints,11026
-hcm_partition,wire_length_um,883216
+hcm_partition,wire_length_um,984694
 hcm_top,bench_hits_per_kcycle,1000
 hcm_top,bench_lanes,2
 hcm_top,bench_latency_max_cycles,19
-hcm_top,cell_area_um2,235393
+hcm_top,cell_area_um2,241676
 hcm_top,core_area_um2,7.40034e+06
 hcm_top,die_area_um2,7.66867e+06
-hcm_top,excepted_endpoints,2798
+hcm_top,excepted_endpoints,2952
 hcm_top,exceptions,10
 hcm_top,hits_per_kcycle_two_lanes,1000
-hcm_top,hold_slack_ns,0.049531
+hcm_top,hold_slack_ns,0.038407
 hcm_top,max_delays_ns,24
 hcm_top,period_ns,8.51
-hcm_top,power_mw,149.875
-hcm_top,setup_slack_ns,0.010849
-hcm_top,synth_cells,4725
-hcm_top,timed_endpoints,13439
-hcm_top,wire_length_um,2.13426e+06
+hcm_top,power_mw,149.603
+hcm_top,setup_slack_ns,0.489141
+hcm_top,synth_cells,5207
+hcm_top,timed_endpoints,13921
+hcm_top,wire_length_um,1.89874e+06

@@ -514,15 +514,24 @@ record *Partition placement: where the table goes*).
 
 The floorplan table above keeps the estimates of the plan. Both levels are
 routed to GDS, and each gives SIGNOFF PASS in a whole sign-off run (runs
-``partition-route-4`` and ``top-route-3``). Flat timing across both levels
-meets at both corners in both modes, with every partition pin within its
-budget. The SRAM clock pins of the partition lead its register leaves by
-0.84 ns at the slow corner and 0.35 ns at the fast corner after routing (run
-record *Partition route trial: the SRAM clock offset*). Each reset stage of
-the top is placed beside its partition's reset pin, and the top's repair
-works to the partition input budgets (run record *Top budgets and whole
-sign-off*). ``make signoff`` passes from a clean checkout (run
-``clean-signoff-1``).
+``partition-route-5`` and ``top-route-5``, release 1.0). Flat timing across
+both levels meets at both corners in both modes, with every partition pin
+timed and within its budget. The SRAM clock pins of the partition lead its
+register leaves by design (run record *Partition route trial: the SRAM clock
+offset*). Each reset stage of the top is placed beside its partition's reset
+pin, and the top's repair works to the partition input budgets (run record
+*Top budgets and whole sign-off*). ``make signoff`` passes from a clean
+checkout (run ``clean-signoff-3``).
 
-The RTL is frozen on the RTL of commit ``3d7774a``. Any later change to it
-needs a reason from a report, a review or a failing test.
+The requirements estimate about 18,000 cells per partition and 14,000 of the
+top's own, about 86,000 as placed. With ``LANES`` = 2, the larger setting,
+the design places 11,964 cells per partition and 10,334 of the top's own,
+58,190 in all (``make level-figures`` in ``clean-signoff-3``). These counts
+are the corrected estimate. The design is neither padded nor cut to reach
+the planned size.
+
+The RTL was frozen on the RTL of commit ``3d7774a``. One revision followed
+with reasons from reports and a review: the output stage with a skid
+register, the partition data ports without their unread bits, and the top's
+readback word registered in the north band (run record *Closure revision*).
+Any later change needs a reason of the same kind.

@@ -131,3 +131,36 @@ mutated partition netlist the ``behind`` run takes 1.30 s, or 2.26 s with
 mutant 99. ``make bench`` and ``make bench-partition`` pass every run.
 The gate-level simulations were not rerun. They do not use the partition
 bench.
+
+
+After the closure revision
+--------------------------
+
+The sign-off runs of ``clean-signoff-3`` give 30 of 30 and 19 of 20 at the
+partition (survivor 108) and 29 of 30 and 19 of 20 at the top (survivors 22
+and 91). Both top survivors got a better test and still survive sign-off,
+for reasons that we can show.
+
+* Survivor 22 (one top reset stage's scan-mode bypass stuck on) lets that
+  partition leave reset one edge early. The top raises its ready outputs
+  only when all four partitions have cleared, so no top port shows it. The
+  specification now gives the edge after release at which every partition's
+  ``rst_n``, ``ind_u_ready``, ``ind_v_ready`` and ``col_ready`` change, and
+  ``make bench`` checks them at the partition ports. With the mutant built
+  by hand it fails at once::
+
+      partition 1 rst_n is 1 after edge 2 of the reset release, it rises after edge 3
+
+  Sign-off's bench rule refuses a bench that names anything inside the
+  design, and its top netlist renames the partition instances, so this check
+  is built into ``make bench`` only (in CI and in ``make signoff``).
+* Survivor 91 (partition 2's drain condition without the resolver) cannot
+  be seen from the top. The top stops every stream and waits until every
+  earlier result has left ``trip`` before it sends a packet to a partition,
+  so a packet never reaches a partition with hits in its resolver. The
+  configuration run now sends register reads and writes of partition 2
+  right behind bursts of full-list hits there, also with ``trip_ready`` low
+  while the packet waits, and checks the order of every result and readback.
+  The partition bench, where packets do arrive behind hits, catches the
+  mutant.
+* Survivor 108 stays proved equivalent by ``make proof-bank-bypass``.

@@ -26,6 +26,12 @@ clean-signoff-1      65e98e6  make signoff, PASS   +0.011   0        +0.050     
 clean-signoff-2      79b8774  make signoff, PASS   +0.011   0        +0.050          0         0    235,393
 partition-release-1  82aa748  --release, PASS     +1.94    0        +0.073          0         0    242,709
 top-release-1        82aa748  --release, PASS     +0.011   0        +0.050          0         0    235,393
+partition-route-5    a35a6b0  GDS, SIGNOFF PASS   +1.615   0        +0.088          0         0    244,280
+top-route-4          ad9230e  GDS, sign-off FAIL  -0.486   --       +0.061          0         0    --
+top-route-5          5baba8f  GDS, SIGNOFF PASS   +0.489   0        +0.038          0         0    241,680
+clean-signoff-3      223ec32  make signoff, PASS  +0.489   0        +0.038          0         0    241,680
+partition-release-2  223ec32  --release, PASS     +1.615   0        +0.088          0         0    244,280
+top-release-2        223ec32  --release, PASS     +0.489   0        +0.038          0         0    241,680
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Records:
@@ -38,6 +44,7 @@ Records:
 * Partition route: from placement to GDS and sign-off
 * Top budgets and whole sign-off
 * Mutant survivors
+* Closure revision
 
 The release runs are ``signoff run --release`` on the layouts of
 ``partition-route-4`` and ``top-route-3``. The release leaves the partition's
@@ -55,3 +62,12 @@ nets. Run 3 repeats run 2 with the DRC extra rules. Run 4 is the same
 layout after the bench fixes for gate simulation and the recorded figures,
 without the extra rules, and gives SIGNOFF PASS (excerpt in
 the excerpt file of the partition's sign-off beside this table).
+
+Runs ``partition-route-5`` to ``top-release-2`` come from the closure
+revision (record *Closure revision*). ``top-route-4`` is the first top on the
+final partition, with the readback still decoded into the output register and
+the routed repair without its fill share; its sign-off failed setup and
+listed four unread inputs. ``top-route-5`` has the readback registered and the
+fill share back. ``clean-signoff-3`` rebuilt both layouts bit for bit from a
+clean checkout, and the release runs read the same layouts. The setup figures
+of the top runs are sign-off's; the flow's own final report read +0.13 ns.

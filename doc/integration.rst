@@ -1,0 +1,387 @@
+Sambava-HCM integration
+=======================
+
+Sambava-HCM goes into the readout column as one hard block, ``hcm_top``, a
+5:1 strip with the hit finder on its north side and the packer on its south
+side. It holds four copies of the hardened partition ``hcm_partition`` and
+runs on one clock, ``clk``, at 117.5 MHz.
+
+Figures come from the layouts of runs ``top-route-5`` and
+``partition-route-5`` (see *Runs*), which run ``clean-signoff-3`` rebuilt bit
+for bit from a clean checkout of release 1.0 (commit ``223ec32``). Each figure
+names its run. Flat timing across both levels was made with ``make
+flat-timing`` in ``clean-signoff-3``.
+
+
+Outline and placement
+---------------------
+
+The outline is 6,192.2 x 1,238.44 um with its origin (0, 0) at the
+south-west corner. The strip is meant to be placed R0, so that its north
+edge faces the hit finder. The rows of the core run from x = 17.76 to
+6,174.24 um and from y = 18.9 to 1,220.94 um (run ``top-route-5``).
+
+The four partitions sit in one row, west to east, all R0. Each is
+1,516.8 x 1,008.44 um, and the pitch is 1,546.56 um.
+
+=================  ============================  ===========  ==================
+Instance           Origin (x, y), um             Orientation  Run
+=================  ============================  ===========  ==================
+``u_partition0``   17.76, 115.5                  R0           ``top-route-5``
+``u_partition1``   1,564.32, 115.5               R0           ``top-route-5``
+``u_partition2``   3,110.88, 115.5               R0           ``top-route-5``
+``u_partition3``   4,657.44, 115.5               R0           ``top-route-5``
+=================  ============================  ===========  ==================
+
+The channels between the partitions are 29.76 um wide, the south band is
+96.6 um high and the north band 97.0 um (``make level-figures`` in
+``clean-signoff-3``).
+
+
+What the strip blocks
+---------------------
+
+The strip routes its signals on Metal2 to TopMetal2 and its clock on Metal2
+to Metal5. Metal1 carries the cell rails, and TopMetal1 and TopMetal2 carry
+the supply grid. Inside the partitions, Metal1 to TopMetal1 are blocked over
+the whole partition outline (partition abstract of ``partition-route-5``),
+and only the top's TopMetal2 straps cross them. Every routing layer of the
+kit is therefore in use over the strip, and it offers the parent no channel
+across it.
+
+=============  ==================  ===========================
+Layer          Routed wire, um     Run
+=============  ==================  ===========================
+Metal2         144,408             ``top-route-5``
+Metal3         719,890             ``top-route-5``
+Metal4         141,777             ``top-route-5``
+Metal5         882,487             ``top-route-5``
+TopMetal1      104                 ``top-route-5``
+TopMetal2      10,075              ``top-route-5``
+=============  ==================  ===========================
+
+The top's own abstract is written by ``make handoff``. The abstract writer
+blocks every occupied layer over the whole outline, so the parent should plan
+on an obstruction from Metal1 to TopMetal2 over the full
+6,192.2 x 1,238.44 um.
+
+The strip keeps its cells and its supply grid off the edge of the outline.
+Only the signal pins and the wires that reach them cross this margin.
+
+=====  ==============================================  ==================
+Edge   Nearest cell or supply shape to the edge, um    Run
+=====  ==============================================  ==================
+west   17.76                                           ``top-route-3``
+east   17.96                                           ``top-route-3``
+south  18.27                                           ``top-route-3``
+north  16.87                                           ``top-route-3``
+=====  ==============================================  ==================
+
+The strip needs no placement halo of its own, because the margin above is
+inside its outline. The parent must leave routing room for its buses outside
+the north and south edges, where the pins sit on Metal2 in the middle third,
+outside the west edge for the twelve Metal3 pins, and at the west and east
+ends of the TopMetal2 straps (see Power).
+
+
+Pins
+----
+
+Every signal pin is a 0.2 um wide, 0.72 um deep shape on the die edge.
+Positions are pin centres, along the north and south edges from the die's
+west edge and along the west edge from its south edge. The full orders are
+in the committed files:
+
+* ``pins/hcm_top_north.csv``, the north edge (hit finder);
+* ``pins/hcm_top_south.csv``, the south edge (packer);
+* ``pins/hcm_partition.csv``, the partition's own pins, the same for all four
+  copies.
+
+Each file states in its first line the database that it was written from.
+``make handoff`` writes them again from the final databases and stops if any
+differs from the committed copy (``make pin-orders`` does the compare alone).
+
+The north and south pins lie in the middle third of the strip. The U and V
+pins interleave over the whole third, and within a bus the bits follow the
+placer's order rather than bit order, so the neighbours must take positions
+from the files. The only fixed group is the ``hit_c_ready`` feedthrough:
+``hit_c_valid``, ``hit_c_data[35]`` to ``hit_c_data[39]`` and ``hit_c_ready``
+sit side by side in that order, west to east, at 3,418.08 to 3,423.84 um.
+
+===============================  =====  ====  ======================  ======  ===============
+Bus (valid, data and ready)      Edge   Pins  Span, um                Layer   Run
+===============================  =====  ====  ======================  ======  ===============
+U hits, ``hit_u_*``              north  42    2,065.44 to 4,127.52    Metal2  ``top-route-5``
+V hits, ``hit_v_*``              north  42    2,064.48 to 4,122.72    Metal2  ``top-route-5``
+collection hits, ``hit_c_*``     north  42    2,880.48 to 3,526.56    Metal2  ``top-route-5``
+results, ``trip_*``              south  66    2,567.52 to 3,094.56    Metal2  ``top-route-5``
+===============================  =====  ====  ======================  ======  ===============
+
+The west edge carries the clock, reset and scan pins beside the north band,
+all on Metal3 (run ``top-route-5``).
+
+===================  =========  ===========================
+Pin                  Dir        Position from south, um
+===================  =========  ===========================
+``scan_in[0..3]``    in         1,134.42 to 1,136.94
+``scan_out[0..3]``   out        1,137.78 to 1,140.30
+``scan_mode``        in         1,141.14
+``rst_n``            in         1,141.98
+``scan_en``          in         1,142.82
+``clk``              in         1,171.38
+===================  =========  ===========================
+
+The partition's 195 pins sit in the centre gaps of its north edge (129 pins,
+x = 727.68 to 789.12 um) and south edge (66 pins, 743.04 to 774.24 um),
+alternating between Metal2 and Metal4 on a 0.48 um pitch (run
+``partition-route-5``).
+
+
+External delays
+---------------
+
+Each neighbour must meet the delays below outside the strip. They count from
+the strip's reference clock arrival (see Clock), and every minimum delay is
+0 ns. We closed the strip with an ``sg13g2_buf_4`` driving each input and
+15 fF on each output. Most outputs are driven by an ``sg13g2_buf_1`` (run
+``top-route-5``), so a long wire on the parent's side needs a buffer near the
+pin.
+
+===================================  =====  ==========  ===========================  =========
+Ports                                Edge   Neighbour   Outside the strip            Mode
+===================================  =====  ==========  ===========================  =========
+``hit_*_valid``, ``hit_*_data``      north  hit finder  3.4 ns input delay           both
+``hit_*_ready``                      north  hit finder  3.4 ns output delay          both
+``trip_valid``, ``trip_data``        south  packer      3.8 ns output delay          both
+``trip_ready``                       south  packer      3.8 ns input delay           both
+``scan_in``                          west   tester      8 ns of 40 ns, input         shift
+``scan_out``                         west   tester      8 ns of 40 ns, output        shift
+``rst_n``                            west   reset       asynchronous                 both
+``scan_en``, ``scan_mode``           west   tester      static, low in function      both
+===================================  =====  ==========  ===========================  =========
+
+``hit_c_ready`` also depends on ``hit_c_valid`` and ``hit_c_data[39:35]`` in
+the same cycle, so the hit finder sees a path through the strip that has
+about 1.46 ns inside it (*Sambava-HCM plan*, section "Latency and
+throughput"). Every other output comes from a register.
+
+``trip_ready`` goes only to the output register and the skid register behind
+it (*Sambava-HCM interface*, section "Result stream"). Its worst path reads
++0.489 ns at the slow corner in sign-off of ``top-route-5``, and the
+``hit_c_ready`` feedthrough +0.493 ns.
+
+
+Clock
+-----
+
+``clk`` enters on the west edge and drives one ``sg13g2_buf_16``, the first
+repeater of a trunk along the north band. The trunk taps the four partition
+clock pins from the north band, and the tree of the top balances its own
+registers against the partitions' insertion.
+
+The insertion delay below is the arrival at the registers, counted from the
+``clk`` pin, from flat timing over both levels with the sign-off parasitics
+(``make flat-timing`` in ``clean-signoff-3``). Function and shift give the
+same figures. Flat timing does not run the typical corner, so its row holds
+only the sign-off mean. The mean is that of the top's own registers, and
+earliest, latest and spread cover every register of both levels.
+
+=======  ================  ==================  ================  ===================
+Corner   Earliest, ns      Mean, top, ns       Latest, ns        Spread, ns
+=======  ================  ==================  ================  ===================
+slow     3.623             3.937               4.454             0.831
+typical  not written       2.551 (sign-off)    not written       not written
+fast     1.626             1.783               2.011             0.384
+=======  ================  ==================  ================  ===================
+
+The external delays count from the mean clock arrival at the top's own
+registers, which sign-off of ``top-route-5`` puts at 3.937 ns slow, 2.551 ns
+typical and 1.783 ns fast. The parent must clock the port registers of the
+hit finder and the packer at this latency after the ``clk`` pin. The top's
+port registers lie within 0.313 ns of the mean in both modes, against the
+0.5 ns (function) and 1.2 ns (shift) that sign-off allows (sign-off of
+``top-route-5``, slow corner).
+
+Inside the strip the top's own registers spread 0.831 ns slow and 0.384 ns
+fast, each partition 0.158 and 0.091 ns, and the partition means lie from
+3.768 to 4.004 ns slow and from 1.687 to 1.766 ns fast (``make flat-timing``
+in ``clean-signoff-3``). The SRAM clock pins lead the registers by design and
+are not counted.
+
+
+Reset
+-----
+
+``rst_n`` is active low and may come from any source asynchronous to
+``clk``. It must stay low for at least four cycles of ``clk``. Assertion is
+asynchronous, and release passes a two-flop synchronizer in the north band,
+then one stage per partition in the top and one inside each partition, so
+the partitions leave reset two edges after the top's own logic.
+The ready outputs stay low until the partitions have cleared their banks.
+The edges are given in *Sambava-HCM interface*, section "Reset".
+
+The constraints bound the path from the ``rst_n`` pin to 4 ns in function
+mode, where it reaches only the synchronizer, and to 20 ns in shift mode, and
+check no hold on it. In ``scan_mode`` the synchronizer and every stage are
+bypassed and ``rst_n`` drives the asynchronous resets directly, so it must
+stay high while the chains shift.
+
+
+Scan and memory test
+--------------------
+
+The strip has full scan in four chains. Chain k runs from ``scan_in[k]``
+through top segment k, then through chain k of ``u_partition0`` to
+``u_partition3``, to ``scan_out[k]``. Shift runs at 25 MHz with
+``scan_mode`` and ``scan_en`` high for the whole load and unload. In function
+mode both must be low. ``scan_en`` also holds every clock gate open.
+
+=====  ============  ===================  ==========
+Chain  Top segment   Each partition       Total
+=====  ============  ===================  ==========
+0      618           604                  3,034
+1      617           605                  3,037
+2      617           604                  3,033
+3      617           605                  3,037
+=====  ============  ===================  ==========
+
+The top's segments are counted by the top's placement check and the
+partition chains by the floorplan check of the partition's placement, and
+the scan shift simulation shifts through all four chains of the placed
+netlists (all in ``clean-signoff-3``).
+
+The 20 SRAMs are not scanned and have no test access from the strip's pins.
+Their BIST inputs are tied off in the RTL as follows.
+
+==================================================  ==========
+Pins                                                Tied to
+==================================================  ==========
+``*_BIST_EN``, ``*_BIST_CLK``                       0
+``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``      0
+``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM``      all zeros
+``A_DLY``, ``B_DLY``                                1
+==================================================  ==========
+
+The table macro (``RM_IHPSG13_1P_512x64_c2_bm_bist``) has port A only. Port
+A of each bank (``RM_IHPSG13_2P_256x32_c2_bm_bist``) only writes and port B
+only reads.
+
+
+Power
+-----
+
+The strip's supply pins are ``VDD`` and ``VSS`` on TopMetal2, the kit's top
+metal. They are the straps of the top's grid, running east-west across the
+whole strip over the partitions.
+
+=====  ===========  =========  ============  ======================  =====  ======================
+Net    Layer        Width, um  Pitch, um     Centres y, um           Count  x, um
+=====  ===========  =========  ============  ======================  =====  ======================
+VSS    TopMetal2    4.0        40.0          26.9 to 1,186.9         30     17.76 to 6,174.24
+VDD    TopMetal2    4.0        40.0          46.9 to 1,206.9         30     17.76 to 6,174.24
+=====  ===========  =========  ============  ======================  =====  ======================
+
+The nets alternate every 20 um, VSS southmost and VDD northmost (final DEF of
+``top-route-5``). No metal lies above TopMetal2, so the parent joins the
+straps at their west and east ends.
+
+The static IR drop limit is 3% per rail, shared as 1.5% in each level.
+
+============  ==========  ==========  =========  ======================
+Level         VDD         VSS         Limit      Run
+============  ==========  ==========  =========  ======================
+partition     0.17%       0.15%       1.5%       ``partition-route-5``
+top           0.94%       0.11%       1.5%       ``top-route-5``
+both          1.11%       0.26%       3%         sum of the two
+============  ==========  ==========  =========  ======================
+
+Both analyses take their activity from sign-off's own run of the sustained
+workload bench (``test=workload``, seed 1, two lanes, 12,104 cycles at
+8.51 ns). With that activity the strip draws 149.6 mW at the typical
+corner, of which each partition takes 32.29 mW (runs ``top-route-5`` and
+``partition-route-5``).
+
+Note that the top's analysis holds every TopMetal2 strap at the supply over
+its whole length. A parent that feeds the straps only at their ends adds the
+drop along them, which these figures do not contain.
+
+
+Antennas
+--------
+
+Sign-off's antenna check passes at both levels (runs ``top-route-5`` and
+``partition-route-5``), and the kit's antenna deck, unchanged, finds no marker on the
+merged top GDS (``make antenna-top``).
+
+Each partition input pin has an ``sg13g2_antennanp`` beside it inside the
+partition, and the partition abstract carries the antenna data of every pin
+(gate, diffusion, metal and cut area on each layer), written from the
+partition's final layout. The top's router and checker read those figures.
+Sign-off's check counts the gate and diffusion areas but not the
+partition's own metal on a pin net, so that part is checked by the kit's
+deck on the merged GDS instead (``signoff/pending``, row ``antenna-top``).
+
+The strip's own pins have no diode of their own. The parent's router must therefore run
+its own antenna repair on every net that ends at a strip input, counting the
+gate area behind the pin from the top's abstract. Long parent wires into an
+input pin need a diode or a layer change on the parent's side.
+
+
+Hand-off views
+--------------
+
+``make handoff`` runs after ``make signoff`` and writes the views below into
+``build/handoff``, with ``manifest.txt`` holding the SHA-256 of every file and
+``source.txt`` the commit and the sign-off verdict of each level. For release
+1.0 every view comes from the layouts of ``top-route-5`` and
+``partition-route-5`` as rebuilt by ``clean-signoff-3`` at commit
+``223ec32``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Folder
+     - Contents
+     - Made by
+   * - ``gds``
+     - ``hcm_top.gds``, merged with the partitions, and ``hcm_partition.gds``
+     - the flow's GDS stage
+   * - ``lef``
+     - ``hcm_top.lef`` and ``hcm_partition.lef``, the partition's with the
+       antenna data of every pin
+     - the view stage of each level
+   * - ``lib``
+     - ``hcm_top_*.lib`` and ``hcm_partition_*.lib`` at the slow, typical and
+       fast corners, each corner written in a session of its own
+     - the view stage of each level
+   * - ``netlist``
+     - ``hcm_top.v`` and ``hcm_partition.v``, the final netlists
+     - the flow's final stage
+   * - ``spef``
+     - both levels at the slow, typical and fast corners
+     - sign-off's extraction
+   * - ``sdc``
+     - function and shift constraints of both levels as written, and
+       sign-off's resolved copy of each level, mode and corner
+     - the commit, and sign-off's timing runs
+   * - ``pins``
+     - ``hcm_top_north.csv``, ``hcm_top_south.csv``, ``hcm_partition.csv``
+     - ``make handoff``, compared with ``pins/``
+
+The constraint files as written count the budgets from the layout's mean
+clock arrival through the sign-off command's helper (``at_mean_arrival``),
+which is not part of the hand-off. The resolved copies name the reference
+register of each corner and need nothing else.
+
+
+Open
+----
+
+* Sign-off's antenna check does not count the partition's own metal on a
+  pin net (``signoff/pending``, row ``antenna-top``). The kit's antenna deck
+  on the merged GDS stands in and finds no marker.
+* Three mutant survivors remain (record *Mutant survivors*). None changes
+  what the strip does at its pins in function mode.
+* The drop along the TopMetal2 straps between the parent's feed points and
+  the load is not analysed (see Power).

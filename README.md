@@ -12,86 +12,107 @@ hash banks, 20 SRAM macros in all, in a 5:1 strip between the hit finder
 
 ![The routed strip](doc/images/hcm_top_gds.png)
 
-The picture is the routed and merged GDS of the top (run `top-route-3`,
+The picture is the routed and merged GDS of the top (run `top-route-5`,
 drawn by `make picture-top`): four partitions in a row, each with its two U
 banks along the north edge, the wire-pair table against the west side of the
 middle band and the two V banks along the south edge, between the north and
 south bands of the top.
 
-## Status
+## Release 1.0
 
-Both levels are routed to GDS and each gives SIGNOFF PASS in a whole run of
-the sign-off command, every mode at every corner: the partition in run
-`partition-route-4`, the top in run `top-route-3` (excerpts in
-`runs/signoff_hcm_partition.txt` and `runs/signoff_hcm_top.txt`). Flat timing
-across both levels passes at both corners in both modes, within every
-partition port budget. The kit's extra DRC rules were left out at both
-levels, as at a release of over 10,000 cells; the partition passed them
-alone in run `partition-route-3`.
-
-`make signoff` ran from a clean checkout of commit `79b8774` in 36 minutes
-(run `clean-signoff-2`): it rebuilt both levels to GDS, bit for bit the
-layouts of the runs above, gave SIGNOFF PASS at both levels, and passed
-every script of our own (flat timing, the level figures, the scan shift, the
-four-state reset check, the one-lane latency bench and the stricter antenna
-check). By the requirements' definition the design is therefore signed off at
-that commit; later commits change no output of the flow (see
-`runs/runs.rst`). Both levels also pass `signoff run --release` (runs
-`partition-release-1` and `top-release-1`). `signoff/pending` is empty.
-
-**RTL freeze** is declared on the RTL of commit `3d7774a`, which every
-figure here was made with; `rtl/` has not changed since. From here an RTL
-change needs a reason from a report, a review or a failing test.
-
-Figures come from the runs named in `runs/runs.rst`: layouts and sign-off
-from runs `partition-route-4` and `top-route-3`, which `clean-signoff-2`
-repeated bit for bit at commit `79b8774`, flat timing and level figures from
-commit `d188af9` on the same layouts, and bench figures from commit
-`8d51915`.
+Release 1.0 is commit `223ec32`. `make signoff` ran from a clean
+checkout of that commit in 47 minutes (run `clean-signoff-3`). It
+rebuilt both levels to GDS, gave SIGNOFF PASS at both levels, and passed every
+script of our own (flat timing, the level figures, the scan shift, the
+four-state reset check, the top bench with the runs outside sign-off's twelve,
+the one-lane latency bench and the kit's antenna deck on the merged GDS).
+Both levels also pass `signoff run --release` on the same layouts (runs
+`partition-release-2` and `top-release-2`). Figures below come from those
+runs unless the table names another. The routed layouts are those of runs
+`partition-route-5` and `top-route-5` (excerpts in
+`runs/signoff_hcm_partition.txt` and `runs/signoff_hcm_top.txt`); later
+commits change no output of the flow (see `runs/runs.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner (1.08 V, 125 C), 5% OCV | 8.51 ns | met: setup +1.94 ns (partition), +0.011 ns (top) | `partition-route-4`, `top-route-3` |
-| Hold, fast and slow corners | no violation | +0.073 ns (partition), +0.050 ns (top), fast corner | `partition-route-4`, `top-route-3` |
+| Clock, slow corner (1.08 V, 125 C), 5% OCV | 8.51 ns | met: setup +1.615 ns (partition), +0.489 ns (top) | `partition-route-5`, `top-route-5` |
+| Hold, fast and slow corners | no violation | +0.088 ns (partition), +0.038 ns (top), fast corner | `partition-route-5`, `top-route-5` |
 | Sustained throughput, two lanes | 1,000 hits per kcycle | 1,000 | bench `test=workload` |
 | Latency of a full-list hit | at most 24 cycles | 19 (two lanes), 23 (one lane) | bench `test=workload`, `make bench-one-lane` |
-| Static IR drop | 1.5% per level, 3% in all | 0.12% (partition), 1.13% (top) | `partition-route-4`, `top-route-3` |
-| Flat timing across both levels | positive slack at both corners | setup +0.010 ns slow, hold +0.049 ns fast | `make flat-timing` on `top-route-3` |
-| Partition boundary paths | positive slack within the budgets | every pin within its share, at least 0.162 ns left | `make flat-timing` on `top-route-3` |
-| DRC, LVS, antennas | clean | clean at both levels | `partition-route-4`, `top-route-3` |
-| Gate-level simulation | every run passes | passes at both levels, from random and all-ones starts | `partition-route-4`, `top-route-3` |
-| Line and branch coverage | 90% | 99.05% / 98.81% (partition), 99.15% / 98.33% (top) | sign-off function checks, in CI |
-| Partition cells (planned 18,000, estimate) | | 8,285 synthesized, 11,952 placed with scan, tree, repair and diodes | `partition-route-4` |
-| Top's own cells (planned 14,000, estimate) | | 4,725 synthesized, 10,722 placed with scan, tree, repair and diodes | `top-route-3` |
-| Partition utilization over its outline | 52% at the start | 51.2% at floorplan, 50.8% routed | `partition-place-2`, `make level-figures` |
+| Static IR drop | 1.5% per level, 3% in all | 0.17% (partition), 0.94% (top), VDD | `partition-route-5`, `top-route-5` |
+| Flat timing across both levels | positive slack at both corners | setup +0.107 ns slow, hold +0.037 ns fast, both modes | `make flat-timing`, `clean-signoff-3` |
+| Partition boundary paths | positive slack within the budgets | all 768 pins timed in both modes, at least 0.201 ns of the outside share and 0.009 ns of the hold share left | `make flat-timing`, `clean-signoff-3` |
+| Outline | partition at most 1,529,700 um2, strip at most 7,668,700 um2 | 1,516.8 x 1,008.44 um and 6,192.2 x 1,238.44 um | sign-off goals |
+| DRC, LVS, antennas | clean | clean at both levels; kit antenna deck on the merged GDS, no marker | `partition-route-5`, `top-route-5`, `make antenna-top` |
+| Gate-level simulation | every run passes | passes at both levels | `partition-route-5`, `top-route-5` |
+| Line and branch coverage | 90% | 99.05% / 98.81% (partition), 99.17% / 98.41% (top) | sign-off function checks, in CI |
+| Mutants caught, all / control | 85% / 70% | 100% / 95% (partition), 96.7% / 95% (top) | sign-off mutants |
+| Partition cells | about 18,000 (estimate) | 8,335 synthesized, 11,964 placed | `partition-route-5` |
+| Top's own cells | about 14,000 (estimate) | 5,207 synthesized, 10,334 placed | `top-route-5` |
+| Partition utilization over its outline | 52% at the start | 51.2% at floorplan, 50.9% routed | `make level-figures` |
 | Channels between partitions | at most 30 um | 29.76 um, bands 96.6 and 97.0 um | `make level-figures` |
+
+**Cell counts.** The requirements estimate about 18,000 cells per partition
+and 14,000 of the top's own, about 86,000 as placed. The design has
+`LANES` = 2, the larger of its two settings, and places 11,964 cells per
+partition and 10,334 of the top's own, 58,190 in all (run
+`clean-signoff-3`). We take these counts as the corrected estimate. The design
+is neither padded nor cut to reach the planned size (run record *Sizing at
+the first synthesis*).
+
+**RTL freeze** was declared on the RTL of commit `3d7774a`. One revision
+followed for reasons from reports and a review: the output stage with a skid
+register and the partition ports without unread bits (commit `1d0abfe`), and
+the top's readback word registered in the north band after a sign-off setup
+miss (commit `a35a6b0`). See the run record *Closure revision* and the review
+table.
 
 Closed:
 
 - specification (`doc/interface.rst`), plan (`doc/plan.rst`), partition
-  budgets (`doc/budgets.rst`) and the review table (`doc/design_review.rst`);
+  budgets (`doc/budgets.rst`), integration notes (`doc/integration.rst`) and
+  the review table (`doc/design_review.rst`), with the review of the output
+  stage change;
 - protocol models (`make model`, outside CI);
-- reference model and self-checking testbench (twelve runs at the top, five
-  at the partition), passing on the RTL, with coverage and mutants in CI;
+- reference model and self-checking testbench (fifteen runs at the top, of
+  which sign-off runs twelve, and five at the partition), passing on the RTL,
+  with coverage and mutants in CI;
 - both levels synthesized, placed, routed and streamed to GDS at 8.51 ns,
   each with a whole sign-off run that passes, the placed partition proved
   equal to its RTL in CI;
-- the partition's views (abstract, Liberty at three corners, each corner
-  written in a session of its own);
-- flat timing across both levels (`make flat-timing`), the level figures
-  (`make level-figures`), the four-state check that no control output is
-  unknown after reset (`make xcheck`), and the scan shift simulation through
-  all four chains of the placed netlists of both levels (`make scan-shift`);
-- the hand-off views of both levels (`make handoff`).
+- the partition's views, each corner written in a session of its own, with
+  the antenna data of every pin in the abstract;
+- flat timing across both levels with every partition pin checked in both
+  modes (`make flat-timing`), the level figures, the four-state reset check
+  and the scan shift simulation through all four chains;
+- the hand-off views of both levels and the pin orders of both neighbours
+  (`make handoff`, `pins/`).
 
 Open:
 
-- three mutant survivors (run record *Mutant survivors*): at the top, one
-  reset stage's scan-mode bypass and the partition's drain condition, which
-  no top port shows in 283,272 compared cycles (the partition bench catches
-  the second); at the partition, the bank-1 bypass compare without its write
-  enable, which `make proof-bank-bypass` proves equivalent while sign-off's
-  own prover leaves it open.
+- `signoff/pending`, row `antenna-top` (tool): sign-off's antenna check
+  takes the gate and diffusion areas of the partition pins from the abstract
+  but not the partition's own metal on a pin net, so a net that crosses the
+  partition edge is judged by the top's metal alone
+  (`u_partition1/res_data[33]` reads 195.12 against 200). The kit's antenna
+  deck, unchanged, on the merged top GDS stands in and finds no marker.
+- three mutant survivors (run record *Mutant survivors*). At the top, the
+  scan-mode bypass of one reset stage shows only at the partition ports,
+  which sign-off's bench may not name, so `make bench` catches it and
+  sign-off does not; the partition's drain condition cannot be seen from the
+  top, because the top drains every result before a packet reaches a
+  partition (the partition bench catches it). At the partition, the bank-1
+  bypass compare without its write enable is proved equivalent by
+  `make proof-bank-bypass` and left open by sign-off's own prover.
+- the kit's extra DRC rules on the final top layout (`make drc-extra-top`,
+  run `top-drc-extra-1`): one marker (M3.d, a Metal3 patch of 0.061 um2
+  against 0.144 where the top's route meets `u_partition1/res_data[60]`), and
+  two of the six extra decks not finished after an hour (record *Closure
+  revision*). Whole sign-off runs leave the extra rules out, as at a release
+  of over 10,000 cells, and pass the main rules.
+- the drop along the TopMetal2 straps from the parent's feed points is not
+  analysed; both IR figures hold every strap at the supply (see the
+  integration notes, section Power).
 
 No SDC limits the slew on clock paths, so there is no clock-path slew
 measurement of our own; sign-off's clock check holds clock-pin slew to
@@ -113,8 +134,11 @@ measurement of our own; sign-off's clock check holds clock-pin slew to
 | `make flat-timing` | flat timing across both levels |
 | `make level-figures` | utilization of each level, channels and bands |
 | `make scan-shift`, `make xcheck` | scan shift and four-state reset simulations |
+| `make antenna-top` | the kit's antenna deck on the merged top GDS |
+| `make drc-extra-top` | the kit's extra DRC rules on the top, once on the final layout |
 | `make signoff` | both levels from the sources to GDS, sign-off at each, and the project's own checks (outside CI) |
-| `make handoff` | after `make signoff`: the merged top GDS, abstracts and Liberty views of both levels, final netlists, sign-off parasitics of each corner, constraints and the top's pin order, in `build/handoff` with a checksum list |
+| `make handoff` | after `make signoff`: the merged top GDS, abstracts and Liberty views of both levels, final netlists, sign-off parasitics of each corner, constraints (as written and as sign-off resolved them), and the pin orders compared with `pins/`, in `build/handoff` with a checksum list |
+| `make pin-orders` | the pin orders of both levels against the committed copies in `pins/` |
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with
 the IHP SG13G2 platform, and the tools listed in `tools/README.rst`, which
@@ -136,3 +160,4 @@ a link to a scratch disk.
 | `runs/` | table and records of runs |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `tests/cases/` | inputs of the project's own checks |
+| `pins/` | committed pin orders of the top's north and south edges and of the partition |

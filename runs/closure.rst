@@ -195,7 +195,7 @@ Kit extra DRC rules at the top
 Run ``top-drc-extra-1`` is ``make drc-extra-top`` on the final top layout
 (``top-route-5``): sign-off's DRC alone, from a copy of the configuration
 with the kit's extra rules on, with its own output folder. The main rules
-and four of the six extra decks had ended when this record was written. They
+and five of the six extra decks had ended when this record was written. They
 found one marker::
 
     M3.d: 1  Min. Metal3 area (µm²) = 0.144
@@ -204,5 +204,5 @@ found one marker::
 It is a Metal3 patch of 0.061 um2 where the top's router drops onto the
 Metal4 pin ``u_partition1/res_data[60]`` on the partition's south edge. The
 main rules, which whole sign-off runs, pass. The marker stays open. An ECO on
-the routed top can widen the patch or move the via. Extra decks 0 and 4 had
-not ended after more than an hour, so their result is not known here.
+the routed top can widen the patch or move the via. Extra deck 4 had not
+ended after more than two hours, so its result is not known here.

@@ -107,7 +107,7 @@ Open:
 - the kit's extra DRC rules on the final top layout (`make drc-extra-top`,
   run `top-drc-extra-1`): one marker (M3.d, a Metal3 patch of 0.061 um2
   against 0.144 where the top's route meets `u_partition1/res_data[60]`), and
-  two of the six extra decks not finished after an hour (record *Closure
+  one of the six extra decks not finished after two hours (record *Closure
   revision*). Whole sign-off runs leave the extra rules out, as at a release
   of over 10,000 cells, and pass the main rules.
 - the drop along the TopMetal2 straps from the parent's feed points is not

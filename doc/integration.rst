@@ -106,15 +106,15 @@ pins interleave over the whole third, and within a bus the bits follow the
 placer's order rather than bit order, so the neighbours must take positions
 from the files. The only fixed group is the ``hit_c_ready`` feedthrough:
 ``hit_c_valid``, ``hit_c_data[35]`` to ``hit_c_data[39]`` and ``hit_c_ready``
-sit side by side in that order, west to east, at 3,418.08 to 3,423.84 um.
+sit side by side in that order, west to east, at 3,039.84 to 3,045.60 um.
 
 ===============================  =====  ====  ======================  ======  ===============
 Bus (valid, data and ready)      Edge   Pins  Span, um                Layer   Run
 ===============================  =====  ====  ======================  ======  ===============
-U hits, ``hit_u_*``              north  42    2,065.44 to 4,127.52    Metal2  ``top-route-5``
+U hits, ``hit_u_*``              north  42    2,551.20 to 4,127.52    Metal2  ``top-route-5``
 V hits, ``hit_v_*``              north  42    2,064.48 to 4,122.72    Metal2  ``top-route-5``
-collection hits, ``hit_c_*``     north  42    2,880.48 to 3,526.56    Metal2  ``top-route-5``
-results, ``trip_*``              south  66    2,567.52 to 3,094.56    Metal2  ``top-route-5``
+collection hits, ``hit_c_*``     north  42    2,948.64 to 3,296.16    Metal2  ``top-route-5``
+results, ``trip_*``              south  66    2,064.48 to 2,928.48    Metal2  ``top-route-5``
 ===============================  =====  ====  ======================  ======  ===============
 
 The west edge carries the clock, reset and scan pins beside the north band,

@@ -85,8 +85,8 @@ Closed:
 - flat timing across both levels with every partition pin checked in both
   modes (`make flat-timing`), the level figures, the four-state reset check
   and the scan shift simulation through all four chains;
-- the hand-off views of both levels and the pin orders of both neighbours
-  (`make handoff`, `pins/`).
+- the pin orders of both neighbours and of the partition (`pins/`, from
+  the release layouts).
 
 Open:
 
@@ -110,6 +110,9 @@ Open:
   one of the six extra decks not finished after two hours (record *Closure
   revision*). Whole sign-off runs leave the extra rules out, as at a release
   of over 10,000 cells, and pass the main rules.
+- `make handoff` on the release layouts has not been seen to run to its
+  end: its first run stopped at the pin-order compare, because the committed
+  orders came from `top-route-4`, and they were regenerated afterwards.
 - the drop along the TopMetal2 straps from the parent's feed points is not
   analysed; both IR figures hold every strap at the supply (see the
   integration notes, section Power).

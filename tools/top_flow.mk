@@ -164,3 +164,10 @@ PIN_DATABASE=$(1) PIN_EDGES="$(2)" PIN_ORDER=$(3) timeout 300 $(TOP_PNR) -exit s
   || { grep FAIL $(3).log; exit 1; }
 grep "^PIN ORDER" $(3).log
 endef
+
+# $(call edge-margin,DATABASE,REPORT)
+define edge-margin
+EDGE_DATABASE=$(1) EDGE_REPORT=$(2) timeout 300 $(TOP_PNR) -exit scripts/edge_margin.tcl > $(2).log 2>&1 \
+  || { grep FAIL $(2).log; tail -3 $(2).log; exit 1; }
+grep "^EDGE MARGIN" $(2).log
+endef

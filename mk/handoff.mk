@@ -1,7 +1,8 @@
 # HAND-OFF
 # What chip integration takes: the merged top GDS with its four partitions,
 # the abstracts and timing views of both levels, the final netlists, the
-# parasitics of each corner, the constraints and the pin orders.
+# parasitics of each corner, the constraints, the pin orders and the margin
+# between each edge and the nearest cell or supply shape.
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: handoff pin-orders pin-orders-write pin-orders-update pin-orders-bad
@@ -12,8 +13,10 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # so sign-off's resolved copy of each mode and corner, which names its
 # reference pin and needs nothing else, goes along with them.
 handoff: $(TOP_HANDOFF_VIEW_FILES) $(PART_VIEW_FILES) pin-orders
-	rm -rf $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc)
-	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc)
+	rm -rf $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc edges)
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc edges)
+	$(call edge-margin,$(TOP_RESULTS)/6_final.odb,$(HANDOFF)/edges/hcm_top_edges.csv)
+	$(call edge-margin,$(PART_RESULTS)/6_final.odb,$(HANDOFF)/edges/hcm_partition_edges.csv)
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/gds/hcm_top.gds
 	cp $(PART_RESULTS)/6_final.gds $(HANDOFF)/gds/hcm_partition.gds
 	cp $(TOP_HANDOFF_VIEWS)/hcm_top.lef $(PART_VIEWS)/hcm_partition.lef $(HANDOFF)/lef/
@@ -42,7 +45,7 @@ handoff: $(TOP_HANDOFF_VIEW_FILES) $(PART_VIEW_FILES) pin-orders
 	      $(BUILD)/signoff/hcm_$$level/report.json)"; \
 	  done; } > $(HANDOFF)/source.txt
 	cat $(HANDOFF)/source.txt
-	cd $(HANDOFF) && find gds lef lib netlist spef sdc pins -type f ! -name "*.log" | sort | xargs sha256sum > manifest.txt
+	cd $(HANDOFF) && find gds lef lib netlist spef sdc pins edges -type f ! -name "*.log" | sort | xargs sha256sum > manifest.txt
 	cat $(HANDOFF)/manifest.txt
 
 # PIN ORDERS

@@ -43,7 +43,7 @@ signoff-top: signoff-partition
 	signoff run signoff/hcm_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/hcm_top
 
 own-checks: signoff-top
-	$(MAKE) --no-print-directory flat-timing level-figures scan-shift xcheck bench bench-one-lane antenna-top
+	$(MAKE) --no-print-directory flat-timing level-figures scan-shift xcheck bench bench-one-lane antenna-top metal-area-top
 
 signoff: signoff-top own-checks
 
@@ -70,16 +70,36 @@ $(ANTENNA_DIR)/antenna.lyrdb: $(TOP_RESULTS)/6_final.gds
 antenna-top-bad:
 	! $(PYTHON_EXE) scripts/count_markers.py tests/cases/antenna_marker/antenna.lyrdb
 
-# EXTRA DRC RULES ON THE TOP
-# Whole runs leave the kit's extra rules out at the top, as a release over
-# 10,000 cells does. They run once on the final layout, from a copy of the
+# EXTRA DRC RULES
+# Whole runs leave the kit's extra rules out at both levels, as a release over
+# 10,000 cells does. They run once on each final layout, from a copy of the
 # configuration with the rules turned on.
 EXTRA_DRC := $(BUILD)/signoff_extra_drc
 
-.PHONY: drc-extra-top
+.PHONY: drc-extra-top drc-extra-partition
 
-drc-extra-top:
+drc-extra-top drc-extra-partition: drc-extra-%:
 	mkdir -p $(EXTRA_DRC)
-	sed 's/^extra_rules = false/extra_rules = true/' signoff/hcm_top.toml > $(EXTRA_DRC)/hcm_top.toml
-	grep -q "^extra_rules = true" $(EXTRA_DRC)/hcm_top.toml
-	signoff run $(EXTRA_DRC)/hcm_top.toml -j $(SIGNOFF_THREADS) --only drc --out $(EXTRA_DRC)/hcm_top
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/hcm_$*.toml > $(EXTRA_DRC)/hcm_$*.toml
+	grep -q "^extra_rules = true" $(EXTRA_DRC)/hcm_$*.toml
+	signoff run $(EXTRA_DRC)/hcm_$*.toml -j $(SIGNOFF_THREADS) --only drc --out $(EXTRA_DRC)/hcm_$*
+
+# METAL3 PATCHES AT THE PINS
+# The extra rules' one M3.d marker at the top lay where sign-off's check copy
+# cuts a partition's Metal3 landing at res_data[60]. The probe measures that
+# landing in the merged GDS at all four copies (partition origins plus the
+# pin's landing at 772.32, 0.84), and must fail on a patch as small as the
+# marker's.
+METAL_AREA_POINTS := 790.080,116.340 2336.640,116.340 3883.200,116.340 5429.760,116.340
+METAL_AREA_BAD := $(BUILD)/metal_area_bad
+
+.PHONY: metal-area-top metal-area-bad
+
+metal-area-top: $(TOP_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/metal_area_probe.py $< 30/0 0.144 0.6 0.1 $(METAL_AREA_POINTS)
+
+metal-area-bad:
+	mkdir -p $(METAL_AREA_BAD)
+	$(PYTHON_EXE) tests/cases/metal_area/patches.py $(METAL_AREA_BAD)/patches.gds
+	$(PYTHON_EXE) scripts/metal_area_probe.py $(METAL_AREA_BAD)/patches.gds 30/0 0.144 0.6 0.1 20,10
+	! $(PYTHON_EXE) scripts/metal_area_probe.py $(METAL_AREA_BAD)/patches.gds 30/0 0.144 0.6 0.1 10,10 20,10

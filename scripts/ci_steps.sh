@@ -38,6 +38,9 @@ step bank-bypass-proof make proof-bank-bypass
 # ANTENNA MARKER COUNT ON A REPORT WITH ONE MARKER
 step antenna-count-fails make antenna-top-bad
 
+# METAL3 AREA PROBE ON A PATCH AS SMALL AS THE EXTRA RULES' MARKER
+step metal-area-fails make metal-area-bad
+
 # FOUR-STATE RESET CHECK
 step reset-xcheck make xcheck
 step reset-xcheck-fails make xcheck-bad

@@ -68,14 +68,23 @@ on an obstruction from Metal1 to TopMetal2 over the full
 The strip keeps its cells and its supply grid off the edge of the outline.
 Only the signal pins and the wires that reach them cross this margin.
 
-=====  ==============================================  ==================
-Edge   Nearest cell or supply shape to the edge, um    Run
-=====  ==============================================  ==================
-west   17.76                                           ``top-route-3``
-east   17.96                                           ``top-route-3``
-south  18.27                                           ``top-route-3``
-north  16.87                                           ``top-route-3``
-=====  ==============================================  ==================
+=====  =================  ==================  ==================
+Edge   Nearest cell, um   Nearest supply, um  Run
+=====  =================  ==================  ==================
+west   17.76              17.76               ``handoff-1``
+east   17.96              17.96               ``handoff-1``
+south  18.90              18.27               ``handoff-1``
+north  17.50              16.87               ``handoff-1``
+=====  =================  ==================  ==================
+
+The cells nearest the west and east edges are the outer partitions, and the
+supply shapes there are the ends of the TopMetal2 straps; on the south and
+north edges they are the pin buffers and the TopMetal1 rails. ``make
+handoff`` measures these margins on the final database
+(``edges/hcm_top_edges.csv``; the partition's own in
+``edges/hcm_partition_edges.csv``). Run ``handoff-1`` read the layout of
+``top-route-5``; the figures equal those of ``top-route-3``, which an earlier
+issue of this table gave.
 
 The strip needs no placement halo of its own, because the margin above is
 inside its outline. The parent must leave routing room for its buses outside
@@ -335,7 +344,12 @@ Hand-off views
 ``source.txt`` the commit and the sign-off verdict of each level. For release
 1.0 every view comes from the layouts of ``top-route-5`` and
 ``partition-route-5`` as rebuilt by ``clean-signoff-3`` at commit
-``223ec32``.
+``223ec32``. Run ``handoff-1`` is ``make handoff`` in that same checkout,
+brought forward to commit ``30252a2``, which changes only documents, the
+committed pin orders and the hand-off's own scripts: it rebuilt nothing,
+compared the three pin orders equal, read both verdicts as SIGNOFF PASS and
+wrote 39 files. Its manifest is committed as the hand-off manifest in the
+run records.
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +382,10 @@ Hand-off views
    * - ``pins``
      - ``hcm_top_north.csv``, ``hcm_top_south.csv``, ``hcm_partition.csv``
      - ``make handoff``, compared with ``pins/``
+   * - ``edges``
+     - ``hcm_top_edges.csv`` and ``hcm_partition_edges.csv``, the margin from
+       each edge to the nearest cell and supply shape
+     - ``make handoff``
 
 The constraint files as written count the budgets from the layout's mean
 clock arrival through the sign-off command's helper (``at_mean_arrival``),
@@ -379,8 +397,16 @@ Open
 ----
 
 * Sign-off's antenna check does not count the partition's own metal on a
-  pin net (``signoff/pending``, row ``antenna-top``). The kit's antenna deck
-  on the merged GDS stands in and finds no marker.
+  pin net (``signoff/pending``, row ``antenna-top``; tried again with
+  sign-off 1.6d, unchanged). The kit's antenna deck on the merged GDS stands
+  in and finds no marker.
+* With the kit's extra rules on, sign-off checks the top on a copy of the GDS
+  in which the partitions keep only part of their shapes, and rule M3.d marks
+  one cut Metal3 landing at ``u_partition1/res_data[60]``
+  (``signoff/pending``, row ``drc-extra-top``). In the merged GDS handed off
+  the landing is 0.1449 um2 against 0.144 at all four copies
+  (``make metal-area-top``). The extra rules have not been run on the merged
+  GDS itself.
 * Three mutant survivors remain (record *Mutant survivors*). None changes
   what the strip does at its pins in function mode.
 * The drop along the TopMetal2 straps between the parent's feed points and

@@ -201,8 +201,22 @@ found one marker::
     M3.d: 1  Min. Metal3 area (µm²) = 0.144
     polygon: (2336.495,116.235;2336.495,116.445;2336.785,116.445;2336.785,116.235)
 
-It is a Metal3 patch of 0.061 um2 where the top's router drops onto the
-Metal4 pin ``u_partition1/res_data[60]`` on the partition's south edge. The
-main rules, which whole sign-off runs, pass. The marker stays open. An ECO on
-the routed top can widen the patch or move the via. Extra deck 4 had not
-ended after more than two hours, so its result is not known here.
+The marker lies in sign-off's copy of the GDS (``drc/checked.gds`` in the
+run's folder), not in the merged GDS. In that copy the partitions keep only
+part of their shapes: in a 10 um square at the middle of ``u_partition1`` it
+holds 10 shapes of the merged GDS's 5,968, and in a strip along the
+partition's south edge 74 of 205. At ``res_data[60]`` the partition's
+router lands its Metal2 and Metal4 wires on one Metal3 shape, a via landing
+widened by a patch to 0.1449 um2. The copy keeps the landing of
+``u_partition1`` without its patch (0.0609 um2, the marker), keeps both in
+``u_partition0`` and ``u_partition2``, and keeps no Metal3 there at all in
+``u_partition3``. ``make metal-area-top`` measures the landing in the merged
+GDS: 0.1449 um2 at each of the four copies, against 0.144
+(``scripts/metal_area_probe.py``, which fails on a patch of the marker's
+size, ``make metal-area-bad``). The marker is therefore listed as a sign-off
+tool row (``drc-extra-top`` in ``signoff/pending``) with that measurement
+standing in; the extra rules have not been run on the merged GDS itself.
+
+Extra deck 4 holds the two latch-up rules (``LU.c``, ``LU.c1``), which run
+on one core over the whole strip; it had not ended after more than two hours
+in ``top-drc-extra-1``, and the run was stopped with the session.

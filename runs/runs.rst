@@ -45,6 +45,7 @@ Records:
 * Top budgets and whole sign-off
 * Mutant survivors
 * Closure revision
+* Hand-off runs (below)
 
 The release runs are ``signoff run --release`` on the layouts of
 ``partition-route-4`` and ``top-route-3``. The release leaves the partition's
@@ -72,3 +73,31 @@ fill share back. ``clean-signoff-3`` rebuilt both layouts bit for bit from a
 clean checkout in 47 minutes (wall clock, 8 sign-off threads), and the
 release runs read the same layouts. The setup figures
 of the top runs are sign-off's; the flow's own final report read +0.13 ns.
+
+Hand-off runs
+-------------
+
+``handoff-1`` is ``make handoff`` in the checkout of ``clean-signoff-3``,
+brought forward to commit ``30252a2``. Between ``223ec32`` and ``30252a2``
+only documents, run records, the committed pin orders and the hand-off's own
+scripts changed, so make rebuilt nothing: the pin orders of the north edge,
+the south edge and the partition compared equal to ``pins/``, both sign-off
+reports read SIGNOFF PASS, and 39 files were written. The manifest, with the
+source lines, is the hand-off manifest file beside this table. Its GDS
+checksums are those that sign-off of ``clean-signoff-3`` read; the main
+build's GDS of the same layouts differ only in their time stamps (the DEFs
+are equal bit for bit).
+
+``antenna-retry-1`` ran sign-off's antenna check alone
+(``--only antenna``, sign-off 1.6d) on ``top-route-5``: pass, 0 nets. To see
+whether the check now reads the partition's own metal, the command that the
+check runs was given the top's DEF twice, once with the partition abstract
+as written and once with a copy in which the partial Metal3 area of
+``res_data[33]`` was raised from 0.922 to 90,000 um2. Its verbose figures
+for the net were the same both times (Metal3 partial ratio 149.17,
+cumulative 150.55, required 14,172), so the row ``antenna-top`` stays.
+
+``top-drc-extra-2`` and ``partition-drc-extra-1`` are ``make drc-extra-top``
+and ``make drc-extra-partition`` on the release layouts, each in a folder of
+its own. Their results are in the record *Closure revision*, section
+*Kit extra DRC rules*.

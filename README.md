@@ -25,7 +25,8 @@ checkout of that commit in 47 minutes (run `clean-signoff-3`). It
 rebuilt both levels to GDS, gave SIGNOFF PASS at both levels, and passed every
 script of our own (flat timing, the level figures, the scan shift, the
 four-state reset check, the top bench with the runs outside sign-off's twelve,
-the one-lane latency bench and the kit's antenna deck on the merged GDS).
+the one-lane latency bench and the kit's antenna deck on the merged GDS;
+`make metal-area-top`, added after the release, passes on the same layouts).
 Both levels also pass `signoff run --release` on the same layouts (runs
 `partition-release-2` and `top-release-2`). Figures below come from those
 runs unless the table names another. The routed layouts are those of runs
@@ -86,7 +87,13 @@ Closed:
   modes (`make flat-timing`), the level figures, the four-state reset check
   and the scan shift simulation through all four chains;
 - the pin orders of both neighbours and of the partition (`pins/`, from
-  the release layouts).
+  the release layouts);
+- the hand-off: `make handoff` on the release layouts (run `handoff-1`, in
+  the checkout of `clean-signoff-3` at commit `30252a2`, which changes no
+  flow input) compared the three pin orders equal, read SIGNOFF PASS at both
+  levels and wrote 39 views: merged GDS, abstracts, Liberty at three corners,
+  netlists, sign-off parasitics, constraints, pin orders and edge margins,
+  each with its SHA-256 (`runs/handoff_manifest.txt`).
 
 Open:
 
@@ -94,8 +101,18 @@ Open:
   takes the gate and diffusion areas of the partition pins from the abstract
   but not the partition's own metal on a pin net, so a net that crosses the
   partition edge is judged by the top's metal alone
-  (`u_partition1/res_data[33]` reads 195.12 against 200). The kit's antenna
-  deck, unchanged, on the merged top GDS stands in and finds no marker.
+  (`u_partition1/res_data[33]` reads 195.12 against 200). Tried again with
+  sign-off 1.6d (run `antenna-retry-1`): the check passes and still ignores
+  that metal. The kit's antenna deck, unchanged, on the merged top GDS stands
+  in and finds no marker.
+- `signoff/pending`, row `drc-extra-top` (tool): with the kit's extra rules
+  on (`make drc-extra-top`, run `top-drc-extra-1`), sign-off checks the top
+  on its own copy of the GDS, in which the partitions keep only part of their
+  shapes; rule M3.d marks a Metal3 landing at `u_partition1/res_data[60]`
+  that the copy cuts to 0.061 um2. In the merged GDS the landing is
+  0.1449 um2 against 0.144 at all four copies (`make metal-area-top`, which
+  stands in). The extra rules have not been run on the merged GDS itself,
+  and their latch-up deck had not ended after two hours in that run.
 - three mutant survivors (run record *Mutant survivors*). At the top, the
   scan-mode bypass of one reset stage shows only at the partition ports,
   which sign-off's bench may not name, so `make bench` catches it and
@@ -104,15 +121,6 @@ Open:
   partition (the partition bench catches it). At the partition, the bank-1
   bypass compare without its write enable is proved equivalent by
   `make proof-bank-bypass` and left open by sign-off's own prover.
-- the kit's extra DRC rules on the final top layout (`make drc-extra-top`,
-  run `top-drc-extra-1`): one marker (M3.d, a Metal3 patch of 0.061 um2
-  against 0.144 where the top's route meets `u_partition1/res_data[60]`), and
-  one of the six extra decks not finished after two hours (record *Closure
-  revision*). Whole sign-off runs leave the extra rules out, as at a release
-  of over 10,000 cells, and pass the main rules.
-- `make handoff` on the release layouts has not been seen to run to its
-  end: its first run stopped at the pin-order compare, because the committed
-  orders came from `top-route-4`, and they were regenerated afterwards.
 - the drop along the TopMetal2 straps from the parent's feed points is not
   analysed; both IR figures hold every strap at the supply (see the
   integration notes, section Power).
@@ -138,9 +146,10 @@ measurement of our own; sign-off's clock check holds clock-pin slew to
 | `make level-figures` | utilization of each level, channels and bands |
 | `make scan-shift`, `make xcheck` | scan shift and four-state reset simulations |
 | `make antenna-top` | the kit's antenna deck on the merged top GDS |
-| `make drc-extra-top` | the kit's extra DRC rules on the top, once on the final layout |
+| `make drc-extra-top`, `make drc-extra-partition` | the kit's extra DRC rules at each level, once on the final layout |
+| `make metal-area-top` | the Metal3 landing at `res_data[60]` of each partition copy measured in the merged GDS |
 | `make signoff` | both levels from the sources to GDS, sign-off at each, and the project's own checks (outside CI) |
-| `make handoff` | after `make signoff`: the merged top GDS, abstracts and Liberty views of both levels, final netlists, sign-off parasitics of each corner, constraints (as written and as sign-off resolved them), and the pin orders compared with `pins/`, in `build/handoff` with a checksum list |
+| `make handoff` | after `make signoff`: the merged top GDS, abstracts and Liberty views of both levels, final netlists, sign-off parasitics of each corner, constraints (as written and as sign-off resolved them), the pin orders compared with `pins/` and the edge margins, in `build/handoff` with a checksum list |
 | `make pin-orders` | the pin orders of both levels against the committed copies in `pins/` |
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with

@@ -103,3 +103,25 @@ metal-area-bad:
 	$(PYTHON_EXE) tests/cases/metal_area/patches.py $(METAL_AREA_BAD)/patches.gds
 	$(PYTHON_EXE) scripts/metal_area_probe.py $(METAL_AREA_BAD)/patches.gds 30/0 0.144 0.6 0.1 20,10
 	! $(PYTHON_EXE) scripts/metal_area_probe.py $(METAL_AREA_BAD)/patches.gds 30/0 0.144 0.6 0.1 10,10 20,10
+
+# IR DROP WITH THE STRAPS FED AT THEIR ENDS
+# Whole sign-off holds every TopMetal2 strap at the supply. A parent can join
+# the straps only at their west and east ends (no metal lies above them), so
+# this copy of the configuration feeds each strap 1 um inside each end and
+# adds the drop along the straps. The strap centres are those of the
+# integration notes (40 um pitch, VSS from 26.9 um, VDD from 46.9 um).
+IR_END_FED := $(BUILD)/signoff_ir_end_fed
+IR_STRAP_WEST := 18.76
+IR_STRAP_EAST := 6173.24
+
+.PHONY: ir-top-end-fed
+
+ir-top-end-fed:
+	mkdir -p $(IR_END_FED)
+	{ cat signoff/hcm_top.toml; echo; echo "[power]"; \
+	  for net in VSS:26.9 VDD:46.9; do \
+	    python3 -c 'import sys; name, first = sys.argv[1].split(":"); west, east = sys.argv[2:4]; \
+	      points = [f"[\"TopMetal2\", {x}, {float(first) + 40 * i:.1f}]" for i in range(30) for x in (west, east)]; \
+	      print(f"sources.{name} = [" + ", ".join(points) + "]")' $$net $(IR_STRAP_WEST) $(IR_STRAP_EAST); \
+	  done; } > $(IR_END_FED)/hcm_top.toml
+	signoff run $(IR_END_FED)/hcm_top.toml -j $(SIGNOFF_THREADS) --only ir --out $(IR_END_FED)/hcm_top

@@ -310,9 +310,22 @@ workload bench (``test=workload``, seed 1, two lanes, 12,104 cycles at
 corner, of which each partition takes 32.29 mW (runs ``top-route-5`` and
 ``partition-route-5``).
 
-Note that the top's analysis holds every TopMetal2 strap at the supply over
-its whole length. A parent that feeds the straps only at their ends adds the
-drop along them, which these figures do not contain.
+The top's analysis above holds every TopMetal2 strap at the supply over its
+whole length. ``make ir-top-end-fed`` repeats it with the supply fed only at
+the two ends of each strap (a 4 x 4 um point 1 um inside each end, 60 points
+a net), as a parent that joins the straps at the west and east edges does:
+
+============  ==========  ==========  =========  ======================
+Level         VDD         VSS         Limit      Run
+============  ==========  ==========  =========  ======================
+top           1.28%       1.26%       1.5%       ``top-ir-end-fed-1``
+both          1.45%       1.41%       3%         with ``partition-route-5``
+============  ==========  ==========  =========  ======================
+
+The worst points lie near the middle of the strip and its north band
+(VDD 15.4 mV at x 3,747.9 um, y 1,126.9 um). The parent's own drop up to the
+strap ends comes on top of these figures and must stay within what is left
+of the 3% per rail (1.55 points on VDD, 1.59 on VSS).
 
 
 Antennas
@@ -409,5 +422,6 @@ Open
   GDS itself.
 * Three mutant survivors remain (record *Mutant survivors*). None changes
   what the strip does at its pins in function mode.
-* The drop along the TopMetal2 straps between the parent's feed points and
-  the load is not analysed (see Power).
+* The parent's own drop up to the ends of the TopMetal2 straps is not known
+  here; with the straps fed only at their ends the strip uses 1.45% of the
+  3% on VDD (see Power).

@@ -101,3 +101,10 @@ cumulative 150.55, required 14,172), so the row ``antenna-top`` stays.
 and ``make drc-extra-partition`` on the release layouts, each in a folder of
 its own. Their results are in the record *Closure revision*, section
 *Kit extra DRC rules*.
+
+``top-ir-end-fed-1`` is ``make ir-top-end-fed`` on ``top-route-5``: sign-off's
+drop check alone (``--only ir``) from a copy of the top's configuration whose
+supply is fed at the two ends of each TopMetal2 strap only (60 points a net).
+Pass: VDD 1.2842% (15.4 mV at ``g_north[2].u_station.ind_u_valid``, x 3,747.89,
+y 1,126.93 um), VSS 1.2612% (15.1 mV), at 150 mW of the workload's power,
+against 0.94% and 0.11% with every strap held at the supply.

@@ -40,7 +40,7 @@ commits change no output of the flow (see `runs/runs.rst`).
 | Hold, fast and slow corners | no violation | +0.088 ns (partition), +0.038 ns (top), fast corner | `partition-route-5`, `top-route-5` |
 | Sustained throughput, two lanes | 1,000 hits per kcycle | 1,000 | bench `test=workload` |
 | Latency of a full-list hit | at most 24 cycles | 19 (two lanes), 23 (one lane) | bench `test=workload`, `make bench-one-lane` |
-| Static IR drop | 1.5% per level, 3% in all | 0.17% (partition), 0.94% (top), VDD | `partition-route-5`, `top-route-5` |
+| Static IR drop | 1.5% per level, 3% in all | 0.17% (partition), 0.94% (top), VDD; 1.28% at the top with the straps fed only at their ends | `partition-route-5`, `top-route-5`, `top-ir-end-fed-1` |
 | Flat timing across both levels | positive slack at both corners | setup +0.107 ns slow, hold +0.037 ns fast, both modes | `make flat-timing`, `clean-signoff-3` |
 | Partition boundary paths | positive slack within the budgets | all 768 pins timed in both modes, at least 0.201 ns of the outside share and 0.009 ns of the hold share left | `make flat-timing`, `clean-signoff-3` |
 | Outline | partition at most 1,529,700 um2, strip at most 7,668,700 um2 | 1,516.8 x 1,008.44 um and 6,192.2 x 1,238.44 um | sign-off goals |
@@ -121,9 +121,11 @@ Open:
   partition (the partition bench catches it). At the partition, the bank-1
   bypass compare without its write enable is proved equivalent by
   `make proof-bank-bypass` and left open by sign-off's own prover.
-- the drop along the TopMetal2 straps from the parent's feed points is not
-  analysed; both IR figures hold every strap at the supply (see the
-  integration notes, section Power).
+- the parent's own drop up to the ends of the TopMetal2 straps is not known
+  here. With the straps fed only at their ends (`make ir-top-end-fed`, run
+  `top-ir-end-fed-1`) the top drops 1.28% on VDD and 1.26% on VSS, within
+  its 1.5%, and both levels together 1.45% and 1.41% of the 3% (integration
+  notes, section Power).
 
 No SDC limits the slew on clock paths, so there is no clock-path slew
 measurement of our own; sign-off's clock check holds clock-pin slew to
@@ -147,6 +149,7 @@ measurement of our own; sign-off's clock check holds clock-pin slew to
 | `make scan-shift`, `make xcheck` | scan shift and four-state reset simulations |
 | `make antenna-top` | the kit's antenna deck on the merged top GDS |
 | `make drc-extra-top`, `make drc-extra-partition` | the kit's extra DRC rules at each level, once on the final layout |
+| `make ir-top-end-fed` | the top's static drop with the straps fed only at their ends |
 | `make metal-area-top` | the Metal3 landing at `res_data[60]` of each partition copy measured in the merged GDS |
 | `make signoff` | both levels from the sources to GDS, sign-off at each, and the project's own checks (outside CI) |
 | `make handoff` | after `make signoff`: the merged top GDS, abstracts and Liberty views of both levels, final netlists, sign-off parasitics of each corner, constraints (as written and as sign-off resolved them), the pin orders compared with `pins/` and the edge margins, in `build/handoff` with a checksum list |

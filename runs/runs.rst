@@ -32,6 +32,8 @@ top-route-5          5baba8f  GDS, SIGNOFF PASS   +0.489   0        +0.038      
 clean-signoff-3      223ec32  make signoff, PASS  +0.489   0        +0.038          0         0    241,680
 partition-release-2  223ec32  --release, PASS     +1.615   0        +0.088          0         0    244,280
 top-release-2        223ec32  --release, PASS     +0.489   0        +0.038          0         0    241,680
+partition-release-3  1516be4  --release, PASS     +1.615   0        +0.088          0         0    244,280
+top-release-3        1516be4  --release, PASS     +0.489   0        +0.038          0         0    241,680
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Records:
@@ -96,6 +98,11 @@ as written and once with a copy in which the partial Metal3 area of
 ``res_data[33]`` was raised from 0.922 to 90,000 um2. Its verbose figures
 for the net were the same both times (Metal3 partial ratio 149.17,
 cumulative 150.55, required 14,172), so the row ``antenna-top`` stays.
+
+``partition-release-3`` and ``top-release-3`` repeat the release runs in the
+checkout of ``clean-signoff-3`` at commit ``1516be4``, on the same layouts,
+with the two own rows of ``signoff/pending`` (``antenna-top``,
+``drc-extra-top``), and passed in 12 and 15 minutes (4 threads each).
 
 ``top-drc-extra-2`` and ``partition-drc-extra-1`` are ``make drc-extra-top``
 and ``make drc-extra-partition`` on the release layouts, each in a folder of

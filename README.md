@@ -28,7 +28,9 @@ four-state reset check, the top bench with the runs outside sign-off's twelve,
 the one-lane latency bench and the kit's antenna deck on the merged GDS;
 `make metal-area-top`, added after the release, passes on the same layouts).
 Both levels also pass `signoff run --release` on the same layouts (runs
-`partition-release-2` and `top-release-2`). Figures below come from those
+`partition-release-2` and `top-release-2`, and again at commit `1516be4`
+with the pending rows of this README, runs `partition-release-3` and
+`top-release-3`). Figures below come from those
 runs unless the table names another. The routed layouts are those of runs
 `partition-route-5` and `top-route-5` (excerpts in
 `runs/signoff_hcm_partition.txt` and `runs/signoff_hcm_top.txt`); later

@@ -125,3 +125,42 @@ ir-top-end-fed:
 	      print(f"sources.{name} = [" + ", ".join(points) + "]")' $$net $(IR_STRAP_WEST) $(IR_STRAP_EAST); \
 	  done; } > $(IR_END_FED)/hcm_top.toml
 	signoff run $(IR_END_FED)/hcm_top.toml -j $(SIGNOFF_THREADS) --only ir --out $(IR_END_FED)/hcm_top
+
+# KIT DRC RUNNER ON THE MERGED TOP
+# With the extra rules on, sign-off checks the top on a copy of the GDS that
+# keeps only part of the partitions' shapes (signoff/pending, drc-extra-top).
+# The kit's own runner, unchanged, checks the merged GDS with every partition
+# whole, main and extra rules, in its default hierarchical mode. Density rules
+# are left out: they judge metal and active fill over the chip, and the
+# strip carries no fill shapes of its own.
+KIT_DRC_DIR := $(TOP_BUILD)/kit_drc
+KIT_DRC_RUNNER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_DRC_PARTS ?= 6
+
+.PHONY: drc-kit-top
+
+drc-kit-top: $(KIT_DRC_DIR)/hcm_top_hcm_top_full.lyrdb
+	$(PYTHON_EXE) scripts/count_markers.py $< | tee $(KIT_DRC_DIR)/summary.txt; test $${PIPESTATUS[0]} -eq 0
+
+# The runner exits non-zero when it finds a marker, so its report decides.
+$(KIT_DRC_DIR)/hcm_top_hcm_top_full.lyrdb: $(TOP_RESULTS)/6_final.gds
+	rm -rf $(KIT_DRC_DIR) && mkdir -p $(KIT_DRC_DIR)
+	cp $< $(KIT_DRC_DIR)/hcm_top.gds
+	timeout 14400 $(PYTHON_EXE) $(KIT_DRC_RUNNER) --path=$(abspath $(KIT_DRC_DIR))/hcm_top.gds --topcell=hcm_top \
+	  --mp=$(KIT_DRC_PARTS) --no_density --run_dir=$(abspath $(KIT_DRC_DIR)) > $(KIT_DRC_DIR)/runner.log 2>&1 \
+	  || grep -q "Violations were detected" $(KIT_DRC_DIR)/runner.log
+	test -f $@
+
+# The same runner and count on the two Metal3 patches of the probe's bad
+# case must fail, with M3.d among the markers.
+.PHONY: drc-kit-bad
+
+drc-kit-bad:
+	rm -rf $(METAL_AREA_BAD)/kit_drc && mkdir -p $(METAL_AREA_BAD)/kit_drc
+	$(PYTHON_EXE) tests/cases/metal_area/patches.py $(METAL_AREA_BAD)/kit_drc/patches.gds
+	timeout 900 $(PYTHON_EXE) $(KIT_DRC_RUNNER) --path=$(abspath $(METAL_AREA_BAD))/kit_drc/patches.gds --topcell=patches \
+	  --mp=2 --no_density --run_dir=$(abspath $(METAL_AREA_BAD))/kit_drc > $(METAL_AREA_BAD)/kit_drc/runner.log 2>&1 \
+	  || grep -q "Violations were detected" $(METAL_AREA_BAD)/kit_drc/runner.log
+	! $(PYTHON_EXE) scripts/count_markers.py $(METAL_AREA_BAD)/kit_drc/patches_patches_full.lyrdb > $(METAL_AREA_BAD)/kit_drc/summary.txt
+	cat $(METAL_AREA_BAD)/kit_drc/summary.txt
+	grep -q "^M3.d: 1 " $(METAL_AREA_BAD)/kit_drc/summary.txt

@@ -41,6 +41,9 @@ step antenna-count-fails make antenna-top-bad
 # METAL3 AREA PROBE ON A PATCH AS SMALL AS THE EXTRA RULES' MARKER
 step metal-area-fails make metal-area-bad
 
+# KIT DRC RUNNER AND MARKER COUNT ON THE SAME PATCHES
+step kit-drc-fails make drc-kit-bad
+
 # FOUR-STATE RESET CHECK
 step reset-xcheck make xcheck
 step reset-xcheck-fails make xcheck-bad

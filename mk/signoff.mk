@@ -130,7 +130,8 @@ ir-top-end-fed:
 # With the extra rules on, sign-off checks the top on a copy of the GDS that
 # keeps only part of the partitions' shapes (signoff/pending, drc-extra-top).
 # The kit's own runner, unchanged, checks the merged GDS with every partition
-# whole, main and extra rules, in its default hierarchical mode. Density rules
+# whole, main and extra rules, in its default hierarchical mode, and the kit's
+# SRAMs inside it. Density rules
 # are left out: they judge metal and active fill over the chip, and the
 # strip carries no fill shapes of its own.
 KIT_DRC_DIR := $(TOP_BUILD)/kit_drc
@@ -139,8 +140,12 @@ KIT_DRC_PARTS ?= 6
 
 .PHONY: drc-kit-top
 
+# Markers inside the kit's SRAM cells are counted apart and listed, as
+# sign-off checks those macros as black boxes.
+KIT_MACRO_CELLS := RM_IHPSG13_.*
+
 drc-kit-top: $(KIT_DRC_DIR)/hcm_top_hcm_top_full.lyrdb
-	$(PYTHON_EXE) scripts/count_markers.py $< | tee $(KIT_DRC_DIR)/summary.txt; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON_EXE) scripts/count_markers.py $< '$(KIT_MACRO_CELLS)' | tee $(KIT_DRC_DIR)/summary.txt; test $${PIPESTATUS[0]} -eq 0
 
 # The runner exits non-zero when it finds a marker, so its report decides.
 $(KIT_DRC_DIR)/hcm_top_hcm_top_full.lyrdb: $(TOP_RESULTS)/6_final.gds
@@ -161,6 +166,6 @@ drc-kit-bad:
 	timeout 900 $(PYTHON_EXE) $(KIT_DRC_RUNNER) --path=$(abspath $(METAL_AREA_BAD))/kit_drc/patches.gds --topcell=patches \
 	  --mp=2 --no_density --run_dir=$(abspath $(METAL_AREA_BAD))/kit_drc > $(METAL_AREA_BAD)/kit_drc/runner.log 2>&1 \
 	  || grep -q "Violations were detected" $(METAL_AREA_BAD)/kit_drc/runner.log
-	! $(PYTHON_EXE) scripts/count_markers.py $(METAL_AREA_BAD)/kit_drc/patches_patches_full.lyrdb > $(METAL_AREA_BAD)/kit_drc/summary.txt
+	! $(PYTHON_EXE) scripts/count_markers.py $(METAL_AREA_BAD)/kit_drc/patches_patches_full.lyrdb '$(KIT_MACRO_CELLS)' > $(METAL_AREA_BAD)/kit_drc/summary.txt
 	cat $(METAL_AREA_BAD)/kit_drc/summary.txt
 	grep -q "^M3.d: 1 " $(METAL_AREA_BAD)/kit_drc/summary.txt

@@ -220,3 +220,11 @@ standing in; the extra rules have not been run on the merged GDS itself.
 Extra deck 4 holds the two latch-up rules (``LU.c``, ``LU.c1``), which run
 on one core over the whole strip; it had not ended after more than two hours
 in ``top-drc-extra-1``, and the run was stopped with the session.
+
+Run ``partition-drc-extra-1`` is ``make drc-extra-partition`` on the
+release partition (``partition-route-5``): sign-off's DRC alone with the
+kit's extra rules on. It passed in 58 minutes (wall clock, 8 threads), with
+no marker in the main rules or in any of the six extra decks; the two
+latch-up rules took 56 minutes on one core. The SRAMs are checked as black
+boxes, being the kit's. The extra rules had last passed on the partition in
+``partition-route-3``, before the closure revision.

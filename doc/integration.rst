@@ -418,8 +418,9 @@ Open
   one cut Metal3 landing at ``u_partition1/res_data[60]``
   (``signoff/pending``, row ``drc-extra-top``). In the merged GDS handed off
   the landing is 0.1449 um2 against 0.144 at all four copies
-  (``make metal-area-top``). The extra rules have not been run on the merged
-  GDS itself.
+  (``make metal-area-top``). The kit's own runner on the merged GDS passed
+  its main rules, apart from 1,024 off-grid pin markers inside the kit's
+  512x64 SRAM, and its extra rules did not end within four hours.
 * Three mutant survivors remain (record *Mutant survivors*). None changes
   what the strip does at its pins in function mode.
 * The parent's own drop up to the ends of the TopMetal2 straps is not known

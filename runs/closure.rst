@@ -228,3 +228,24 @@ no marker in the main rules or in any of the six extra decks; the two
 latch-up rules took 56 minutes on one core. The SRAMs are checked as black
 boxes, being the kit's. The extra rules had last passed on the partition in
 ``partition-route-3``, before the closure revision.
+
+Run ``top-drc-extra-2`` repeats ``make drc-extra-top`` on ``top-route-5``
+in a folder of its own. The main rules and five extra decks found the same
+single M3.d marker in sign-off's copy; extra deck 0 ended after 3.8 hours
+with no marker. The latch-up deck (extra deck 4) had run for over four hours
+on one core without ending when the session's runs stopped, so the run gave
+no verdict.
+
+Run ``top-drc-kit-1`` is ``make drc-kit-top``: the kit's own DRC runner,
+unchanged, on the merged top GDS of ``top-route-5`` with every partition
+whole, in its default hierarchical mode, split in six parts, density rules
+left out. The 37 rule tables of the main deck (590 rules) ended in about 30
+minutes with no marker outside the kit's SRAMs; inside the 512x64 SRAM cell
+they mark 1,024 Metal1 pin shapes off the 5 nm grid, which the count lists
+apart, as sign-off checks the kit's SRAMs as black boxes. The extra rules
+(``sg13g2_maximal``), one process that used about one core, had not ended
+when the target's four-hour time-out stopped it, so ``make drc-kit-top``
+failed and gives no verdict on them. The row ``drc-extra-top`` stays, with
+``make metal-area-top`` standing in for the one marker.
+The runner and the count fail on a GDS with the marker's 0.061 um2 Metal3
+patch (``make drc-kit-bad``, in CI), with M3.d among the markers.

@@ -106,7 +106,7 @@ with the two own rows of ``signoff/pending`` (``antenna-top``,
 
 ``top-drc-extra-2`` and ``partition-drc-extra-1`` are ``make drc-extra-top``
 and ``make drc-extra-partition`` on the release layouts, each in a folder of
-its own. Their results are in the record *Closure revision*, section
+its own, and ``top-drc-kit-1`` is ``make drc-kit-top``. Their results are in the record *Closure revision*, section
 *Kit extra DRC rules*.
 
 ``top-ir-end-fed-1`` is ``make ir-top-end-fed`` on ``top-route-5``: sign-off's

@@ -113,8 +113,14 @@ Open:
   shapes; rule M3.d marks a Metal3 landing at `u_partition1/res_data[60]`
   that the copy cuts to 0.061 um2. In the merged GDS the landing is
   0.1449 um2 against 0.144 at all four copies (`make metal-area-top`, which
-  stands in). The extra rules have not been run on the merged GDS itself,
-  and their latch-up deck had not ended after two hours in that run.
+  stands in). The kit's own runner on the merged GDS (`make drc-kit-top`,
+  run `top-drc-kit-1`) passed its main rules (590 rules; 1,024 off-grid
+  pin markers inside the kit's 512x64 SRAM, which sign-off checks as a black
+  box, listed apart), but its extra rules did not end within the four-hour
+  time-out; sign-off's own extra latch-up deck on the top did not end in
+  over four hours either (run `top-drc-extra-2`). The extra rules passed on
+  the partition alone (`make drc-extra-partition`, run
+  `partition-drc-extra-1`, 58 minutes, no marker).
 - three mutant survivors (run record *Mutant survivors*). At the top, the
   scan-mode bypass of one reset stage shows only at the partition ports,
   which sign-off's bench may not name, so `make bench` catches it and
@@ -152,6 +158,7 @@ measurement of our own; sign-off's clock check holds clock-pin slew to
 | `make antenna-top` | the kit's antenna deck on the merged top GDS |
 | `make drc-extra-top`, `make drc-extra-partition` | the kit's extra DRC rules at each level, once on the final layout |
 | `make ir-top-end-fed` | the top's static drop with the straps fed only at their ends |
+| `make drc-kit-top` | the kit's own DRC runner on the merged top GDS, markers inside the kit's SRAMs listed apart |
 | `make metal-area-top` | the Metal3 landing at `res_data[60]` of each partition copy measured in the merged GDS |
 | `make signoff` | both levels from the sources to GDS, sign-off at each, and the project's own checks (outside CI) |
 | `make handoff` | after `make signoff`: the merged top GDS, abstracts and Liberty views of both levels, final netlists, sign-off parasitics of each corner, constraints (as written and as sign-off resolved them), the pin orders compared with `pins/` and the edge margins, in `build/handoff` with a checksum list |

@@ -66,6 +66,18 @@ TOP_HANDOFF_VIEWS := $(TOP_BUILD)/views
 TOP_HANDOFF_VIEW_FILES := $(TOP_HANDOFF_VIEWS)/hcm_top.lef \
   $(foreach corner,slow typ fast,$(TOP_HANDOFF_VIEWS)/hcm_top_$(corner).lib)
 
+# CLOCK BREAKDOWN
+# Hold buffers and near-critical setup paths of the routed top by path group,
+# with what the launch and capture clocks do on each. The sessions read
+# sign-off's own database and parasitics, because the router's timer sets the
+# port budgets about 0.4 ns away from sign-off's on the hit_c_ready path.
+BREAKDOWN_DB = $(TOP_SIGNOFF)/layout/final.odb
+BREAKDOWN_SPEF_DIR = $(TOP_SIGNOFF)/parasitics
+BREAKDOWN_VIEWS = $(BUILD)/hcm_partition/views
+BREAKDOWN_KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+BREAKDOWN_OUT = $(TOP_BUILD)/breakdown
+BREAKDOWN_SESSIONS := func_slow func_fast shift_slow shift_fast
+
 # EARLY SIGN-OFF
 TOP_EARLY_INPUT = $(if $(wildcard $(TOP_PLACED)),$(TOP_PLACED),$(TOP_NETLIST))
 
@@ -74,7 +86,8 @@ TOP_EARLY_INPUT = $(if $(wildcard $(TOP_PLACED)),$(TOP_PLACED),$(TOP_NETLIST))
 # The routing hook sources the diode procedures too.
 $(TOP_RESULTS)/5_1_grt.odb: flow/scripts/antennas.tcl
 
-.PHONY: synth-top partition-views place-top early-top route-top flat-timing flat-timing-bad level-figures
+.PHONY: synth-top partition-views place-top early-top route-top flat-timing flat-timing-bad level-figures \
+  clock-breakdown
 
 synth-top: $(TOP_NETLIST)
 
@@ -88,6 +101,22 @@ route-top: $(TOP_FINAL) $(TOP_RESULTS)/6_final.gds
 flat-timing: $(FLAT_REPORTS)/summary.txt
 
 level-figures: $(LEVEL_REPORTS)/figures.txt
+
+# One session for each mode and corner, then the report from their facts.
+clock-breakdown: scripts/clock_breakdown.tcl constraints/hcm_top.func.sdc constraints/hcm_top.shift.sdc
+	mkdir -p $(BREAKDOWN_OUT)
+	for session in $(BREAKDOWN_SESSIONS); do \
+	  BREAKDOWN_STEP=session BREAKDOWN_MODE=$${session%_*} BREAKDOWN_CORNER=$${session#*_} \
+	    BREAKDOWN_DB=$(abspath $(BREAKDOWN_DB)) BREAKDOWN_SPEF_DIR=$(abspath $(BREAKDOWN_SPEF_DIR)) \
+	    BREAKDOWN_VIEWS=$(abspath $(BREAKDOWN_VIEWS)) BREAKDOWN_KIT_LIB=$(BREAKDOWN_KIT_LIB) \
+	    BREAKDOWN_SDC_DIR=constraints BREAKDOWN_OUT=$(abspath $(BREAKDOWN_OUT)) \
+	    timeout 900 openroad -no_splash -threads $(TOP_THREADS) -exit scripts/clock_breakdown.tcl \
+	    > $(BREAKDOWN_OUT)/$$session.log 2>&1 || { grep -E "FAIL|Error" $(BREAKDOWN_OUT)/$$session.log; exit 1; }; \
+	done
+	BREAKDOWN_STEP=report BREAKDOWN_OUT=$(abspath $(BREAKDOWN_OUT)) \
+	  timeout 300 openroad -no_splash -exit scripts/clock_breakdown.tcl > $(BREAKDOWN_OUT)/report.log 2>&1 \
+	  || { grep -E "FAIL|Error" $(BREAKDOWN_OUT)/report.log; exit 1; }
+	grep -h "^CLOCK BREAKDOWN" $(foreach session,$(BREAKDOWN_SESSIONS) report,$(BREAKDOWN_OUT)/$(session).log)
 
 # The fast corner passes in function mode, and must fail once the clock in
 # the top's SDC is cut to 7 ns.

@@ -6,7 +6,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # hook after it evens the top's registers out against the partition
 # insertion that the views state.
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_clock_trunk.tcl
-export TOP_TRUNK_STEP = 400
+export TOP_TRUNK_STEP = 3200
+export TOP_TRUNK_ROUTING = $(PROJECT_ROOT)/tools/top_trunk_routing.tcl
 
 # Leaves of eight sinks keep the fanout limit on the clock too, and the skew
 # bound keeps the builder from trading skew for data slack.

@@ -6,6 +6,7 @@ set clock_net [[$block findBTerm clk] getNet]
 # repeater and its spacing as globals.
 set ::trunk_repeater [[ord::get_db] findMaster sg13g2_buf_16]
 set ::trunk_step [expr {$::env(TOP_TRUNK_STEP) * $dbu}]
+set ::trunk_nets {}
 
 proc place_trunk_buffer {name x y input_net} {
   set block [ord::get_db_block]
@@ -21,10 +22,14 @@ proc place_trunk_buffer {name x y input_net} {
 
 # Repeaters at equal spacing from x0 to x1, the last one on x1. Branches of
 # equal length get the same number of stages, so the trunk stays balanced.
+# Every net that a run drives along the band is a trunk net.
 proc trunk_run {name input_net x0 x1 y} {
   set count [expr {max(1, int(ceil(abs($x1 - $x0) / double($::trunk_step))))}]
   set net $input_net
   for {set k 1} {$k <= $count} {incr k} {
+    if {[lsearch -exact $::trunk_nets $net] < 0} {
+      lappend ::trunk_nets $net
+    }
     set x [expr {round($x0 + $k * ($x1 - $x0) / double($count))}]
     set net [place_trunk_buffer "clk_trunk_${name}_$k" $x $y $net]
   }
@@ -65,6 +70,17 @@ for {set q 0} {$q < 2} {incr q} {
 # other the top's sinks nearest to that tap along the strip. The partition
 # thus stays out of the tree builder's balance, and the two sides are evened
 # out after the tree from the view's insertion.
+# TRUNK WIRES
+# The trunk nets run on TopMetal2 along the band and drop on TopMetal1. At
+# the minimum TopMetal2 width a 3 mm run has about 22 ohm against some
+# 300 ohm of the repeater's drive, so the rule widens nothing. Its spacing
+# keeps every other wire out of the 16 um gap between two supply straps, so
+# the run lies between a VDD and a VSS strap over its whole length.
+create_ndr -name clock_trunk -width {TopMetal1 1.64 TopMetal2 2.0} -spacing {TopMetal1 3.28 TopMetal2 5.0}
+foreach net $::trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
 set register_nets {}
 for {set i 0} {$i < 4} {incr i} {
   set tap_net [lindex $tap_nets $i]
@@ -75,18 +91,47 @@ for {set i 0} {$i < 4} {incr i} {
   lappend register_nets [place_trunk_buffer clk_registers$i [lindex $partition_x $i] $trunk_y $tap_net]
 }
 
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[$inst getName] eq "clk_trunk_root"} continue
-  set x [lindex [$inst getLocation] 0]
+proc nearest_tap {x partition_x} {
   set tap 0
   for {set i 1} {$i < 4} {incr i} {
     if {abs($x - [lindex $partition_x $i]) < abs($x - [lindex $partition_x $tap])} {
       set tap $i
     }
   }
+  return $tap
+}
+
+# The merge spreads along the south band across three taps. Each of its
+# FIFOs hangs from the tap of the partition that fills it, like that
+# partition's stations, and its output registers from one tap together, so
+# that the station-to-FIFO writes, the FIFO scan hops and the output stage
+# share their clock down to one tree.
+set merge_output {}
+set merge_x 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {$name eq "clk_trunk_root"} continue
+  set x [lindex [$inst getLocation] 0]
+  if {[regexp {^u_merge\.g_fifo\\?\[(\d)\\?\]} $name -> fifo]} {
+    set tap $fifo
+  } elseif {[string match u_merge.* $name]} {
+    lappend merge_output $iterm
+    set merge_x [expr {$merge_x + $x}]
+    continue
+  } else {
+    set tap [nearest_tap $x $partition_x]
+  }
   $iterm disconnect
   $iterm connect [lindex $register_nets $tap]
+}
+if {[llength $merge_output]} {
+  set tap [nearest_tap [expr {$merge_x / [llength $merge_output]}] $partition_x]
+  foreach iterm $merge_output {
+    $iterm disconnect
+    $iterm connect [lindex $register_nets $tap]
+  }
+  puts "merge output registers: [llength $merge_output] on tap $tap"
 }
 detailed_placement
 
@@ -121,5 +166,5 @@ foreach inst [$block getInsts] {
 # The stock call then builds below the register buffers only.
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [lmap net $register_nets {$net getName}]]]
 
-puts "clock trunk: [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clk_trunk_*]] repeaters, taps at\
+puts "clock trunk: [llength $::trunk_nets] nets on TopMetal2, [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clk_trunk_*]] repeaters, taps at\
   [lmap x [concat $partition_x $quarter_x $centre_x] {format %.1f [expr {$x / double($dbu)}]}] um"

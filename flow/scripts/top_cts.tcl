@@ -103,10 +103,32 @@ report_balance "after the tree" $means
 
 # TAP BALANCE
 # Every tap's top registers and partition are brought to the latest of them
-# all at the slow corner, within half a stage, with buffers at the root of
-# the top's tree under that tap or ahead of the partition clock pin. The fast
-# corner follows, because the partition's own tree is made of the same
-# buffers.
+# all at the slow corner, with buffers at the root of the top's tree under
+# that tap or ahead of the partition clock pin. A stage that leaves a tap
+# further from the target than before is taken out again, because one stage
+# ahead of a partition pin is worth about 0.25 ns. The fast corner follows,
+# because the partition's own tree is made of the same buffers.
+proc remove_stage {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$input getITerms] {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  odb::dbNet_destroy $input
+  estimate_parasitics -placement
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set stage_master sg13g2_buf_4
 set target 0
 for {set i 0} {$i < 4} {incr i} {
@@ -116,25 +138,31 @@ for {set i 0} {$i < 4} {incr i} {
   set reference [dict get $means reference $i]
   set top [dict get $means slow $i]
   set stages 0
-  set stage_delay 0.1
-  while {$stages < 16 && $target - $top > $stage_delay / 2} {
+  while {$stages < 16 && $target - $top > 0} {
     set before [clock_arrival $reference slow]
     insert_buffer -buffer_cell $stage_master -net [get_nets clk_registers${i}_output] \
       -buffer_name clk_registers${i}_delay -net_name clk_registers${i}_delayed
     estimate_parasitics -placement
-    set stage_delay [expr {[clock_arrival $reference slow] - $before}]
-    set top [expr {$top + $stage_delay}]
+    set after [expr {$top + [clock_arrival $reference slow] - $before}]
+    if {abs($target - $after) >= abs($target - $top)} {
+      remove_stage [driver_of [[ord::get_db_block] findNet clk_registers${i}_output]]
+      break
+    }
+    set top $after
     incr stages
   }
   set partition [partition_arrival $i slow]
-  set stage_delay 0.1
-  while {$stages < 32 && $target - $partition > $stage_delay / 2} {
-    set before $partition
+  set pin [[[ord::get_db_block] findInst u_partition$i] findITerm clk]
+  while {$stages < 32 && $target - $partition > 0} {
     insert_buffer -buffer_cell $stage_master -load_pins [get_pins u_partition$i/clk] \
       -buffer_name clk_partition${i}_delay -net_name clk_partition${i}_delayed
     estimate_parasitics -placement
-    set partition [partition_arrival $i slow]
-    set stage_delay [expr {$partition - $before}]
+    set after [partition_arrival $i slow]
+    if {abs($target - $after) >= abs($target - $partition)} {
+      remove_stage [driver_of [$pin getNet]]
+      break
+    }
+    set partition $after
     incr stages
   }
   puts "tap $i: $stages delay stage(s)"

@@ -11,6 +11,7 @@ if {![grt::have_routes]} {
   set_global_routing_layer_adjustment Metal2 0.6
   set_global_routing_layer_adjustment Metal3 0.1
   set_global_routing_layer_adjustment Metal5 0.0
+  source $::env(TOP_TRUNK_ROUTING)
   return
 }
 

@@ -119,12 +119,15 @@ clock-breakdown: scripts/clock_breakdown.tcl constraints/hcm_top.func.sdc constr
 	grep -h "^CLOCK BREAKDOWN" $(foreach session,$(BREAKDOWN_SESSIONS) report,$(BREAKDOWN_OUT)/$(session).log)
 
 # The fast corner passes in function mode, and must fail once the clock in
-# the top's SDC is cut to 7 ns.
+# the top's SDC is cut to 7 ns. The slow corner must fail once the SRAM
+# clock-pin slew limit is cut to 10 ps.
 flat-timing-bad: $(TOP_FINAL)
 	mkdir -p $(FLAT_REPORTS)/bad
 	sed 's/-period 8.51/-period 7.0/' constraints/hcm_top.func.sdc > $(FLAT_REPORTS)/bad/hcm_top.func.sdc
 	! $(call flat-timing-run,func,fast,$(FLAT_REPORTS)/bad/hcm_top.func.sdc,$(FLAT_REPORTS)/bad/func_fast.txt)
 	grep -E "^worst slack max|^FLAT TIMING" $(FLAT_REPORTS)/bad/func_fast.txt
+	export FLAT_SRAM_SLEW_LIMIT=0.01; ! $(call flat-timing-run,func,slow,constraints/hcm_top.func.sdc,$(FLAT_REPORTS)/bad/slew_slow.txt)
+	grep -E "SRAM clock pin slew.*MISS|^FLAT TIMING" $(FLAT_REPORTS)/bad/slew_slow.txt
 
 early-top: $(TOP_NETLIST) $(TOP_VIEWS_IF_PLACED)
 	signoff run signoff/hcm_top.toml --early $(TOP_EARLY_INPUT) --out build/signoff_early/hcm_top

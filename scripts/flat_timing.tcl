@@ -253,6 +253,31 @@ if {[llength $registers]} {
   incr failures
 }
 
+# PARTITION CLOCK PINS
+# The SRAM clock pins lead the partition's registers by design, and their
+# slew stays under the limit that the SRAM hold tables were read at.
+set sram_slew_limit [expr {[info exists ::env(FLAT_SRAM_SLEW_LIMIT)] ? $::env(FLAT_SRAM_SLEW_LIMIT) : 0.2}]
+foreach partition $partitions {
+  set pin_slew [get_property [get_pins $partition/clk] slew_max]
+  set sram_slew 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    if {[string match $partition/* $name] && [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set sram_slew [expr {max($sram_slew, [get_property $pin slew_max])}]
+    }
+  }
+  set registers [dict get $groups $partition]
+  set srams [dict get $groups "$partition SRAMs"]
+  set lead [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers]) - [tcl::mathop::+ {*}$srams] / double([llength $srams])}]
+  set verdict ok
+  if {$sram_slew > $sram_slew_limit} {
+    set verdict MISS
+    incr failures
+  }
+  puts [format "%s: clock pin slew %.3f ns, SRAM clock pin slew up to %.3f ns (limit %.3f), SRAM lead %.3f ns  %s" \
+    $partition $pin_slew $sram_slew $sram_slew_limit $lead $verdict]
+}
+
 if {$failures} {
   puts "FLAT TIMING FAIL: $failures miss(es), mode $mode, corner $corner"
   exit 1

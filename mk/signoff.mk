@@ -22,12 +22,16 @@ layout-partition: $(PART_RESULTS)/3_place.def
 layout-top: $(TOP_PLACED)
 	signoff run signoff/hcm_top.toml -j $(SIGNOFF_THREADS) --only macros,grid -D layout=$< -D partition_views=$(TOP_VIEWS) --out $(BUILD)/signoff_layout/hcm_top
 
-# README PICTURE
+# README PICTURES
+# The trunk picture shows TopMetal1 and TopMetal2 round the centre tap of the
+# north band: supply straps grey, trunk nets red, other nets blue.
 .PHONY: picture-top
 
 picture-top: $(TOP_RESULTS)/6_final.gds
 	GDS_FILE=$< PNG_FILE=doc/images/hcm_top_gds.png PNG_WIDTH=1600 \
 	  LAYER_PROPERTIES=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp timeout 600 $(PYTHON_EXE) scripts/gds_picture.py
+	DEF_FILE=$(TOP_RESULTS)/6_final.def PNG_FILE=doc/images/hcm_top_trunk.png PNG_WIDTH=1600 \
+	  PNG_AREA="2780 1100 3400 1238.44" timeout 600 $(PYTHON_EXE) scripts/trunk_picture.py
 
 # WHOLE SIGN-OFF
 # Every level from the sources to GDS, then the sign-off command at each level

@@ -8,13 +8,25 @@ set ::trunk_repeater [[ord::get_db] findMaster sg13g2_buf_16]
 set ::trunk_step [expr {$::env(TOP_TRUNK_STEP) * $dbu}]
 set ::trunk_nets {}
 
+# Each repeater is centred on x in the row that holds y and kept there, so
+# that the legalizer moves the band's cells out of its way and every tap
+# stays where the balance of the trunk puts it.
 proc place_trunk_buffer {name x y input_net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $::trunk_repeater $name]
   set net [odb::dbNet_create $block ${name}_output]
   $net setSigType CLOCK
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      set site [[$row getSite] getWidth]
+      set left [expr {max([$box xMin], min($x - [$::trunk_repeater getWidth] / 2, [$box xMax] - [$::trunk_repeater getWidth]))}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation [expr {[$box xMin] + round(($left - [$box xMin]) / double($site)) * $site}] [$box yMin]
+      break
+    }
+  }
+  $inst setPlacementStatus FIRM
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $net
   return $net
@@ -65,11 +77,6 @@ for {set q 0} {$q < 2} {incr q} {
   }
 }
 
-# SINKS TO TAPS
-# Each tap feeds two buffers: one drives the partition clock pin alone, the
-# other the top's sinks nearest to that tap along the strip. The partition
-# thus stays out of the tree builder's balance, and the two sides are evened
-# out after the tree from the view's insertion.
 # TRUNK WIRES
 # The trunk nets run on TopMetal2 along the band and drop on TopMetal1. At
 # the minimum TopMetal2 width a 3 mm run has about 22 ohm against some
@@ -81,6 +88,11 @@ foreach net $::trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# SINKS TO TAPS
+# Each tap feeds two buffers: one drives the partition clock pin alone, the
+# other the top's sinks nearest to that tap along the strip. The partition
+# thus stays out of the tree builder's balance, and the two sides are evened
+# out after the tree from the view's insertion.
 set register_nets {}
 for {set i 0} {$i < 4} {incr i} {
   set tap_net [lindex $tap_nets $i]
@@ -88,7 +100,8 @@ for {set i 0} {$i < 4} {incr i} {
   $pin disconnect
   $pin connect [place_trunk_buffer clk_partition$i [lindex $partition_x $i] \
     [expr {[[$pin getBBox] yMax] + 6 * $dbu}] $tap_net]
-  lappend register_nets [place_trunk_buffer clk_registers$i [lindex $partition_x $i] $trunk_y $tap_net]
+  lappend register_nets [place_trunk_buffer clk_registers$i [expr {[lindex $partition_x $i] + 15 * $dbu}] \
+    $trunk_y $tap_net]
 }
 
 proc nearest_tap {x partition_x} {

@@ -33,9 +33,9 @@ proc view_insertion {scene slew} {
   return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
-# Tap that a clock pin hangs from, found by walking up the tree through
-# buffers, inverters and clock gates.
-proc tap_of {iterm} {
+# Register group that a clock pin hangs from, named by its tap, found by
+# walking up the tree through buffers, inverters and clock gates.
+proc group_of {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver ""
     foreach other [[$iterm getNet] getITerms] {
@@ -47,33 +47,31 @@ proc tap_of {iterm} {
       return ""
     }
     if {[regexp {^clk_registers(\d)} [$driver getName] -> tap]} {
-      return $tap
+      return registers$tap
     }
     set iterm [$driver findITerm [expr {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
   }
   return ""
 }
 
-# Mean clock arrival of the top's registers under each partition tap, by
-# scene.
+# Mean clock arrival of the top's registers in each group, by scene, with one
+# register of each group kept for reference.
 proc top_register_means {} {
   set groups {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set name [get_full_name $pin]
     if {[string match u_partition* $name]} continue
-    set tap [tap_of [sta::sta_to_db_pin $pin]]
-    if {$tap ne ""} {
-      dict lappend groups $tap $name
+    set group [group_of [sta::sta_to_db_pin $pin]]
+    if {$group ne ""} {
+      dict lappend groups $group $name
     }
   }
   set means {}
-  for {set i 0} {$i < 4} {incr i} {
-    dict set means reference $i [lindex [dict get $groups $i] 0]
-  }
-  foreach scene {slow fast} {
-    for {set i 0} {$i < 4} {incr i} {
-      set arrivals [lmap name [dict get $groups $i] {clock_arrival $name $scene}]
-      dict set means $scene $i [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  dict for {group names} $groups {
+    dict set means reference $group [lindex $names 0]
+    foreach scene {slow fast} {
+      set arrivals [lmap name $names {clock_arrival $name $scene}]
+      dict set means $scene $group [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
     }
   }
   return $means
@@ -90,8 +88,8 @@ proc report_balance {title means} {
   puts "clock balance $title"
   foreach scene {slow fast} {
     for {set i 0} {$i < 4} {incr i} {
-      set top [dict get $means $scene $i]
       set partition [partition_arrival $i $scene]
+      set top [dict get $means $scene registers$i]
       puts [format "  %-4s u_partition%d: top registers %.3f ns, partition registers %.3f ns, top later by %.3f ns" \
         $scene $i $top $partition [expr {$top - $partition}]]
     }
@@ -102,9 +100,9 @@ set means [top_register_means]
 report_balance "after the tree" $means
 
 # TAP BALANCE
-# Every tap's top registers and partition are brought to the latest of them
-# all at the slow corner, with buffers at the root of the top's tree under
-# that tap or ahead of the partition clock pin. A stage that leaves a tap
+# Every group of top registers and every partition are brought to the latest
+# of them all at the slow corner, with buffers at the root of the group's
+# tree or ahead of the partition clock pin. A stage that leaves a group
 # further from the target than before is taken out again, because one stage
 # ahead of a partition pin is worth about 0.25 ns. The fast corner follows,
 # because the partition's own tree is made of the same buffers.
@@ -131,29 +129,35 @@ proc driver_of {net} {
 
 set stage_master sg13g2_buf_4
 set target 0
-for {set i 0} {$i < 4} {incr i} {
-  set target [expr {max($target, [dict get $means slow $i], [partition_arrival $i slow])}]
+dict for {group mean} [dict get $means slow] {
+  set target [expr {max($target, $mean)}]
 }
 for {set i 0} {$i < 4} {incr i} {
-  set reference [dict get $means reference $i]
-  set top [dict get $means slow $i]
+  set target [expr {max($target, [partition_arrival $i slow])}]
+}
+dict for {group top} [dict get $means slow] {
+  set reference [dict get $means reference $group]
   set stages 0
   while {$stages < 16 && $target - $top > 0} {
     set before [clock_arrival $reference slow]
-    insert_buffer -buffer_cell $stage_master -net [get_nets clk_registers${i}_output] \
-      -buffer_name clk_registers${i}_delay -net_name clk_registers${i}_delayed
+    insert_buffer -buffer_cell $stage_master -net [get_nets clk_${group}_output] \
+      -buffer_name clk_${group}_delay -net_name clk_${group}_delayed
     estimate_parasitics -placement
     set after [expr {$top + [clock_arrival $reference slow] - $before}]
     if {abs($target - $after) >= abs($target - $top)} {
-      remove_stage [driver_of [[ord::get_db_block] findNet clk_registers${i}_output]]
+      remove_stage [driver_of [[ord::get_db_block] findNet clk_${group}_output]]
       break
     }
     set top $after
     incr stages
   }
+  puts "$group: $stages delay stage(s)"
+}
+for {set i 0} {$i < 4} {incr i} {
   set partition [partition_arrival $i slow]
   set pin [[[ord::get_db_block] findInst u_partition$i] findITerm clk]
-  while {$stages < 32 && $target - $partition > 0} {
+  set stages 0
+  while {$stages < 16 && $target - $partition > 0} {
     insert_buffer -buffer_cell $stage_master -load_pins [get_pins u_partition$i/clk] \
       -buffer_name clk_partition${i}_delay -net_name clk_partition${i}_delayed
     estimate_parasitics -placement
@@ -165,7 +169,7 @@ for {set i 0} {$i < 4} {incr i} {
     set partition $after
     incr stages
   }
-  puts "tap $i: $stages delay stage(s)"
+  puts "partition $i: $stages delay stage(s)"
 }
 detailed_placement
 estimate_parasitics -placement

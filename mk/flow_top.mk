@@ -9,7 +9,7 @@ TOP_NETLIST := $(TOP_BUILD)/synth/hcm_top.v
 TOP_ROUTE_SCRIPTS := flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl flow/scripts/top_budgets.tcl \
   flow/scripts/top_route.tcl
 TOP_FLOW_SCRIPTS := $(filter-out $(TOP_ROUTE_SCRIPTS),$(sort $(wildcard flow/scripts/top_*.tcl))) \
-  flow/scripts/partition_tracks.tcl flow/scripts/scan_swap.tcl tools/top_place_repair.tcl
+  flow/scripts/partition_tracks.tcl flow/scripts/scan_swap.tcl flow/scripts/corner_rc.tcl tools/top_place_repair.tcl
 TOP_THREADS := 4
 
 # PARTITION VIEWS
@@ -73,6 +73,9 @@ TOP_EARLY_INPUT = $(if $(wildcard $(TOP_PLACED)),$(TOP_PLACED),$(TOP_NETLIST))
 
 # The routing hook sources the diode procedures too.
 $(TOP_RESULTS)/5_1_grt.odb: flow/scripts/antennas.tcl
+
+# The placement views take the corners' estimates.
+$(TOP_VIEW_FILES): flow/scripts/corner_rc.tcl
 
 .PHONY: synth-top partition-views place-top early-top route-top flat-timing flat-timing-bad level-figures
 

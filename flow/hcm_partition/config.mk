@@ -27,6 +27,10 @@ export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).
 export CORNERS = slow fast
 export REMOVE_ABC_BUFFERS = 1
 
+# PARASITICS
+# The estimates of each corner follow sign-off's parasitics.
+export LAYER_PARASITICS_FILE = $(HCM_SCRIPTS)/corner_rc.tcl
+
 # FLOORPLAN
 export DIE_AREA = 0 0 1516.8 1008.44
 export CORE_AREA = 4.8 7.56 1512.0 1001.7

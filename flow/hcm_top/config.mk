@@ -22,6 +22,10 @@ export ADDITIONAL_TYP_LIBS = $(PARTITION_VIEWS)/hcm_partition_typ.lib
 export ADDITIONAL_FAST_LIBS = $(PARTITION_VIEWS)/hcm_partition_fast.lib
 export CORNERS = slow fast
 
+# PARASITICS
+# The estimates of each corner follow sign-off's parasitics.
+export LAYER_PARASITICS_FILE = $(TOP_SCRIPTS)/corner_rc.tcl
+
 # FLOORPLAN
 # The partition outline is read from its abstract, and taken as 1600 x 1075 um
 # until one exists. The die holds four outlines, three channels and two core

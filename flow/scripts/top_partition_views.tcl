@@ -5,6 +5,7 @@ set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C
 set memories [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
 # PARTITION AND ITS LIBRARIES
+define_corners $corner
 read_db $::env(PARTITION_DATABASE)
 read_liberty $kit/lib/sg13g2_stdcell_$cells.lib
 foreach lib [[ord::get_db] getLibs] {
@@ -16,7 +17,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 read_sdc $views/hcm_partition.sdc
-source $kit/setRC.tcl
+source [file join [file dirname [info script]] corner_rc.tcl]
 estimate_parasitics -placement
 
 # VIEWS

@@ -3,11 +3,12 @@ set corner $::env(TOP_CORNER)
 set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 
 # ONE CORNER
+define_corners $corner
 read_liberty $kit/lib/sg13g2_stdcell_$suffix.lib
 read_liberty $::env(PARTITION_VIEWS)/hcm_partition_$corner.lib
 read_db $::env(TOP_DATABASE)
 read_sdc $::env(TOP_TIMING_SDC)
-source $kit/setRC.tcl
+source [file join [file dirname [info script]] corner_rc.tcl]
 estimate_parasitics -placement
 
 # SUMMARY

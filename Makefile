@@ -10,6 +10,7 @@ BUILD := build
 -include tools/scan.mk
 
 # Fragments by subject
+-include mk/rc.mk
 -include mk/bench.mk
 -include mk/model.mk
 -include mk/formal.mk

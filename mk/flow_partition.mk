@@ -92,10 +92,13 @@ $(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb flow/scripts/partition_ro
 $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb
 	$(call flow-stages,$(PART_ROUTE_CONFIG),$(PART_BUILD),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb
+$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb flow/scripts/final_corners.tcl $(RCX_CORNER_RULES)
 	$(call flow-stages,$(PART_ROUTE_CONFIG),$(PART_BUILD),do-finish)
 
-$(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef: $(PART_RESULTS)/6_final.odb ;
+# The final report leaves a SPEF for each corner beside the nominal one.
+PART_CORNER_SPEFS := $(PART_RESULTS)/6_final_slow.spef $(PART_RESULTS)/6_final_fast.spef
+
+$(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.v $(PART_RESULTS)/6_final.spef $(PART_CORNER_SPEFS): $(PART_RESULTS)/6_final.odb ;
 
 $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.def
 	$(call flow-stages,$(PART_ROUTE_CONFIG),$(PART_BUILD),do-gds)
@@ -106,19 +109,22 @@ $(PART_RESULTS)/6_final.gds: $(PART_RESULTS)/6_final.def
 # fast view takes the slow clock-to-output, and a driving cell on the clock
 # port would be counted into every arc. The antenna data of every pin in the
 # abstract is then written afresh from the final DEF, so that the top's checks
-# see the same figures whichever tool wrote the abstract.
+# see the same figures whichever tool wrote the abstract. Each session reads
+# the SPEF of its own corner, the nominal one at typ.
 PART_VIEWS := $(PART_BUILD)/views
 PART_VIEW_WORK := $(PART_VIEWS)/work
 PART_VIEW_FILES := $(PART_VIEWS)/hcm_partition.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/hcm_partition_$(corner).lib)
 
 views-partition: $(PART_VIEW_FILES)
 
-$(PART_VIEW_FILES) &: $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.spef $(PART_SDC) \
-  scripts/abstract_antennas.tcl flow/scripts/antennas.tcl
+$(PART_VIEW_FILES) &: $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.def $(PART_RESULTS)/6_final.spef \
+  $(PART_CORNER_SPEFS) $(PART_SDC) scripts/abstract_antennas.tcl flow/scripts/antennas.tcl
 	rm -rf $(PART_VIEW_WORK) && mkdir -p $(PART_VIEW_WORK)/results
-	cp $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(PART_VIEW_WORK)/results/
+	cp $(PART_RESULTS)/6_final.odb $(PART_VIEW_WORK)/results/
 	grep -v "^set_driving_cell" $(PART_SDC) > $(PART_VIEW_WORK)/results/6_final.sdc
 	for corner in slow typ fast; do \
+	  spef=$(PART_RESULTS)/6_final_$$corner.spef; test $$corner = typ && spef=$(PART_RESULTS)/6_final.spef; \
+	  cp $$spef $(PART_VIEW_WORK)/results/6_final.spef; \
 	  $(call flow-stages,$(PART_ROUTE_CONFIG),$(PART_VIEW_WORK),CORNERS=$$corner do-generate_abstract) > $(PART_VIEW_WORK)/$$corner.log 2>&1 \
 	    || { tail -20 $(PART_VIEW_WORK)/$$corner.log; exit 1; }; \
 	  cp $(PART_VIEW_WORK)/results/hcm_partition_$$corner.lib $(PART_VIEWS)/; \

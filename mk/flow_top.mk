@@ -74,7 +74,10 @@ TOP_EARLY_INPUT = $(if $(wildcard $(TOP_PLACED)),$(TOP_PLACED),$(TOP_NETLIST))
 # The routing hook sources the diode procedures too.
 $(TOP_RESULTS)/5_1_grt.odb: flow/scripts/antennas.tcl
 
-# The placement views take the corners' estimates.
+# The routed repair and the final report extract each corner with its own
+# rules, and the placement views take the corners' estimates.
+$(TOP_RESULTS)/5_route.odb: $(RCX_CORNER_RULES)
+$(TOP_FINAL): flow/scripts/final_corners.tcl $(RCX_CORNER_RULES)
 $(TOP_VIEW_FILES): flow/scripts/corner_rc.tcl
 
 .PHONY: synth-top partition-views place-top early-top route-top flat-timing flat-timing-bad level-figures

@@ -28,8 +28,11 @@ export CORNERS = slow fast
 export REMOVE_ABC_BUFFERS = 1
 
 # PARASITICS
-# The estimates of each corner follow sign-off's parasitics.
+# Estimates and extractions of each corner follow sign-off's parasitics.
 export LAYER_PARASITICS_FILE = $(HCM_SCRIPTS)/corner_rc.tcl
+export RCX_RULES_SLOW = $(HCM_ROOT)/build/rcx/slow.rules
+export RCX_RULES_TYP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RCX_RULES_FAST = $(HCM_ROOT)/build/rcx/fast.rules
 
 # FLOORPLAN
 export DIE_AREA = 0 0 1516.8 1008.44

@@ -33,3 +33,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # Plain fill cells only, because the decap cells break Metal1 spacing (M1.b)
 # in the kit's deck.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# FINAL REPORT
+# Each corner is extracted and timed on its own parasitics, in both modes.
+export POST_FINAL_REPORT_TCL = $(HCM_SCRIPTS)/final_corners.tcl
+export SHIFT_SDC = $(HCM_ROOT)/constraints/hcm_partition.shift.sdc

@@ -23,8 +23,11 @@ export ADDITIONAL_FAST_LIBS = $(PARTITION_VIEWS)/hcm_partition_fast.lib
 export CORNERS = slow fast
 
 # PARASITICS
-# The estimates of each corner follow sign-off's parasitics.
+# Estimates and extractions of each corner follow sign-off's parasitics.
 export LAYER_PARASITICS_FILE = $(TOP_SCRIPTS)/corner_rc.tcl
+export RCX_RULES_SLOW = $(PROJECT_ROOT)/build/rcx/slow.rules
+export RCX_RULES_TYP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RCX_RULES_FAST = $(PROJECT_ROOT)/build/rcx/fast.rules
 
 # FLOORPLAN
 # The partition outline is read from its abstract, and taken as 1600 x 1075 um

@@ -37,3 +37,8 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/top_route_repair.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 PARTITION_GDS ?= $(PROJECT_ROOT)/build/hcm_partition/results/6_final.gds
 export ADDITIONAL_GDS = $(PARTITION_GDS)
+
+# FINAL REPORT
+# Each corner is extracted and timed on its own parasitics, in both modes.
+export POST_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/final_corners.tcl
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/hcm_top.shift.sdc

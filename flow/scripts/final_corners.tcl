@@ -1,0 +1,35 @@
+# CORNER PARASITICS
+# The stock report extracts once at nominal and times every corner on that
+# SPEF. Each corner is extracted again here with its own scaled rules and
+# read for that corner alone, as sign-off times them, and the stock report
+# is written again on these.
+foreach scene [sta::scenes] {
+  set corner [$scene name]
+  extract_parasitics -ext_model_file $::env(RCX_RULES_[string toupper $corner])
+  write_spef $::env(RESULTS_DIR)/6_final_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
+}
+report_metrics 6 "finish"
+
+# SLACK BY MODE AND CORNER
+proc report_corner_slack {mode} {
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set line "final slack $mode $corner:"
+    foreach {check side} {setup max hold min} {
+      set slacks [lmap end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {$end slack}]
+      append line [format " %s %.3f" $check [expr {[tcl::mathfunc::min {*}$slacks] * 1e9}]]
+    }
+    puts $line
+  }
+}
+
+report_corner_slack func
+
+# The shift constraints replace those of the function mode, so they come
+# last.
+set_mode shift
+set ::clock_tree_built 1
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+report_corner_slack shift

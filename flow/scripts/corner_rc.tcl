@@ -1,7 +1,9 @@
 # CUTS
 # Sign-off sets these cut resistances (ohm) in the database before it
 # extracts, ten times the platform's values. Without a corner they go into
-# the database, where the extraction reads them.
+# the database, where the extraction reads them. The values below are in
+# kohm, pF and um as the Liberty files give them, so the script must come
+# after read_liberty, or the cuts are taken a thousand times too small.
 foreach {cut ohms} {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
   set_layer_rc -via $cut -resistance [expr {$ohms / 1000.0}]
 }

@@ -12,15 +12,26 @@ foreach scene [sta::scenes] {
 report_metrics 6 "finish"
 
 # SLACK BY MODE AND CORNER
+# The second figures leave out the paths to output ports. There the timer
+# reads the output delay against the early arrival at its reference pin for
+# setup and the late one for hold, where sign-off takes the same arrival at
+# both ends, so these read up to 0.4 ns lower than at sign-off.
 proc report_corner_slack {mode} {
   foreach scene [sta::scenes] {
     set corner [$scene name]
-    set line "final slack $mode $corner:"
+    set all_slack {}
+    set inner_slack {}
     foreach {check side} {setup max hold min} {
-      set slacks [lmap end [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {$end slack}]
-      append line [format " %s %.3f" $check [expr {[tcl::mathfunc::min {*}$slacks] * 1e9}]]
+      set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000 -sort_by_slack]
+      set slacks [lmap end $ends {$end slack}]
+      set inner [lmap end $ends {
+        if {[[$end pin] is_top_level_port]} continue
+        $end slack
+      }]
+      append all_slack [format " %s %.3f" $check [expr {[tcl::mathfunc::min {*}$slacks] * 1e9}]]
+      append inner_slack [format " %s %.3f" $check [expr {[tcl::mathfunc::min {*}$inner] * 1e9}]]
     }
-    puts $line
+    puts "final slack $mode $corner:$all_slack, inside:$inner_slack"
   }
 }
 

@@ -108,9 +108,9 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_FINAL) $(abspath $(PARTITION_GDS))
 # FLAT TIMING
 # $(call flat-timing-run,MODE,CORNER,SDC,REPORT)
 define flat-timing-run
-( top_spef=$(TOP_SIGNOFF)/parasitics/$(FLAT_CORNER_$(2)).spef; test -f $$top_spef || top_spef=$(TOP_RESULTS)/6_final.spef; \
+( top_spef=$(TOP_SIGNOFF)/parasitics/$(FLAT_CORNER_$(2)).spef; test -f $$top_spef || top_spef=$(TOP_RESULTS)/6_final_$(2).spef; \
   partition_spef=$(PARTITION_SIGNOFF)/parasitics/$(FLAT_CORNER_$(2)).spef; \
-  test -f $$partition_spef || partition_spef=$(BUILD)/hcm_partition/results/6_final.spef; \
+  test -f $$partition_spef || partition_spef=$(BUILD)/hcm_partition/results/6_final_$(2).spef; \
   FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) PLATFORM_DIR=$(TOP_KIT) SRAM_DIR=$(TOP_SRAM) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
   FLAT_TOP_SPEF=$$top_spef FLAT_PARTITION_SPEF=$$partition_spef \

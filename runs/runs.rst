@@ -34,6 +34,9 @@ partition-release-2  223ec32  --release, PASS     +1.615   0        +0.088      
 top-release-2        223ec32  --release, PASS     +0.489   0        +0.038          0         0    241,680
 partition-release-3  1516be4  --release, PASS     +1.615   0        +0.088          0         0    244,280
 top-release-3        1516be4  --release, PASS     +0.489   0        +0.038          0         0    241,680
+partition-route-6    97e06c0  GDS, sign-off       +2.004   0        +0.082          0         0    245,973
+top-route-6          3f0a2d3  GDS, sign-off       +0.249   0        +0.110          0         0    not kept
+top-route-7          8f0fa1d  GDS, sign-off       +0.110   0        +0.094          0         0    233,132
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Records:
@@ -48,6 +51,7 @@ Records:
 * Mutant survivors
 * Closure revision
 * Hand-off runs (below)
+* Corner parasitics
 
 The release runs are ``signoff run --release`` on the layouts of
 ``partition-route-4`` and ``top-route-3``. The release leaves the partition's
@@ -115,3 +119,12 @@ supply is fed at the two ends of each TopMetal2 strap only (60 points a net).
 Pass: VDD 1.2842% (15.4 mV at ``g_north[2].u_station.ind_u_valid``, x 3,747.89,
 y 1,126.93 um), VSS 1.2612% (15.1 mV), at 150 mW of the workload's power,
 against 0.94% and 0.11% with every strap held at the supply.
+
+``partition-route-6``, ``top-route-6`` and ``top-route-7`` put every corner
+of the flow on sign-off's parasitics (record *Corner parasitics*).
+``top-route-6`` has the routed repair at the release margins and
+``top-route-7`` at 0.05 ns. Their sign-off runs are ``--only slack`` at the
+partition and ``--only slack,electrical,clocks`` at the top, all passing;
+the layouts have had no DRC, LVS or antenna run. Flat timing on
+``top-route-7`` misses the hold share of seven ``u_partition0`` inputs at the
+slow corner by up to 0.032 ns.

@@ -22,6 +22,13 @@ export ADDITIONAL_TYP_LIBS = $(PARTITION_VIEWS)/hcm_partition_typ.lib
 export ADDITIONAL_FAST_LIBS = $(PARTITION_VIEWS)/hcm_partition_fast.lib
 export CORNERS = slow fast
 
+# PARASITICS
+# Estimates and extractions of each corner follow sign-off's parasitics.
+export LAYER_PARASITICS_FILE = $(TOP_SCRIPTS)/corner_rc.tcl
+export RCX_RULES_SLOW = $(PROJECT_ROOT)/build/rcx/slow.rules
+export RCX_RULES_TYP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export RCX_RULES_FAST = $(PROJECT_ROOT)/build/rcx/fast.rules
+
 # FLOORPLAN
 # The partition outline is read from its abstract, and taken as 1600 x 1075 um
 # until one exists. The die holds four outlines, three channels and two core

@@ -11,11 +11,12 @@
 # alone. Its setup repair sees the slow corner's wires light, so it finds
 # nothing that the first pass left.
 #
-# The flow's final slack reads within 0.03 ns of sign-off's on hold, and up
-# to 0.06 ns low on setup, where the router's extraction finds about 1 % more
-# wire delay on the merge paths, so 0.05 ns of margin on each is enough.
+# The flow's final slack reads within 0.03 ns of sign-off's on hold, and
+# up to 0.09 ns low on setup. The setup margin of 0.30 ns is the setup that
+# the release asks of the top at sign-off, and 0.05 ns is kept on hold. The
+# hold repair stops at its margin, as in the earlier stages.
 set_propagated_clock [all_clocks]
-repair_routed_timing -setup_margin 0.05 -hold_margin 0.05 \
+repair_routed_timing -setup_margin 0.30 -hold_margin 0.05 -hold_args -hold_missed_only \
   -extract_args [list -ext_model_file $::env(RCX_RULES_SLOW)]
-repair_routed_timing -setup_margin 0.05 -hold_margin 0.05 -skip_design \
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.05 -hold_args -hold_missed_only -skip_design \
   -extract_args [list -ext_model_file $::env(RCX_RULES_FAST)]

@@ -1,0 +1,11 @@
+# HOLD REPAIR IN HAND
+# laypnr's repair_timing goes on padding ends that already meet the hold
+# margin, to keep slack in hand for later stages. At the top that came to
+# about half the hold buffers of the global-route repair (421 to reach the
+# margin, 949 in all), and the routed repair takes over once the wires are
+# extracted. The stock helper is replaced for the rest of the stage by one
+# that gives the same margins and stops padding at the margin.
+proc ::repair_timing_helper {args} {
+  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -repair_tns 100 -hold_missed_only {*}$args -verbose
+}

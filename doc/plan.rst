@@ -234,12 +234,54 @@ and its fast cell views at 1.32 V and -40 C, and we pair them as the fast
 corner.
 
 The clock enters on the west edge and is carried along the north band in a
-balanced binary trunk. Its taps are at the die centre (x of about 3,260 um),
-at about 1,630 and 4,890 um, and at the clock pin of each partition (about
-820, 2,450, 4,080 and 5,710 um). These positions follow the floorplan
-estimate. The three inner taps are at the channel positions, and the south
-band is fed from them down the channels. The leaves of the top are balanced
-against the partition insertion delay that the partition timing views give.
+balanced binary trunk. Its taps are at the die centre (x of about 3,087 um),
+at about 1,540 and 4,633 um, and above the clock pin of each partition
+(about 767, 2,314, 3,860 and 5,407 um), as the floorplan places them. Each
+partition tap feeds two buffers, one for the partition clock pin alone and
+one for the top's registers nearest to it, so the partition stays out of the
+tree builder's balance. The top's registers under each tap are then brought
+to the partition insertion that the partition timing views give. The merge
+output stage hangs from one tap, because it spreads along the south band
+across two taps and its own paths would otherwise see the trunk after their
+clocks part.
+
+The trunk runs on TopMetal2 in the gaps between the band's supply straps
+and drops to its repeaters on TopMetal1. TopMetal1 is the kit's vertical
+layer and carries the band's upright straps, so it takes only the drops. The
+TopMetal2 straps are 4 um wide on a 20 um pitch, VDD and VSS in turn, which
+leaves 16 um gaps. The wire rule and the repeater spacing follow from the
+layer and the repeater (``sg13g2_buf_16``, slow corner).
+
+======================================  ====================================
+Figure                                  Value
+======================================  ====================================
+TopMetal2 at its least width (2 um)     7.3 ohm/mm, about 0.1 fF/um
+Repeater drive                          0.31 ns/pF, 0.13 ns unloaded
+Longest run (port to centre, 3.07 mm)   22 ohm, 0.31 pF
+Wire RC of that run                     3 ps against 0.10 ns of load delay
+Repeater slew at 0.31 pF                about 0.15 ns
+======================================  ====================================
+
+The centre repeater drives both quarter runs, 3.09 mm in all, and sets the
+highest trunk slew, 0.154 ns at the slow corner, far inside the repeater's
+own input limit. The 150 ps limit of sign-off applies to register clock
+pins at the typical corner. TopMetal2 over a partition carries the supply
+straps alone, and the router is kept off it, so every trunk run lies in the
+band.
+
+The wire resistance stays under a tenth of the drive at the least width, so
+the rule widens nothing, and a wider wire would only add capacitance. Its
+spacing of 5 um keeps every other wire out of the gap, so each run lies alone
+between a VDD and a VSS strap, which shield it over its whole length. One
+repeater per level (a step of at most 3.2 mm) keeps the slew near 0.15 ns,
+and a second repeater on the longest run would add about 0.13 ns of
+unloaded delay. The load delay stays the same however the run is cut, and the
+lower slew would give the next stage back only some 30 ps. The clock thus reaches
+each partition pin through five repeaters, against sixteen on the earlier
+Metal2 to Metal5 trunk, and the part of the clock that paths between
+taps do not share is the trunk below their parting point and the tree under
+each tap. Flat timing reports the slew at every partition clock pin and at
+every SRAM clock pin, and the SRAM lead over the partition's registers.
 
 Inside a partition the clock pins of the five SRAMs are tapped ahead of the
 register leaves by a designed offset, because hold into the macros is large.

@@ -20,6 +20,8 @@ export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts.tcl
 export TOP_SDC = $(PROJECT_ROOT)/constraints/hcm_top.func.sdc
 
 # REPAIR
+# The hold repair of the tree and global-route stages stops at the margin.
+export TOP_HOLD_REPAIR = $(PROJECT_ROOT)/tools/top_hold_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 

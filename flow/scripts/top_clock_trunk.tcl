@@ -114,11 +114,11 @@ proc nearest_tap {x partition_x} {
   return $tap
 }
 
-# The merge spreads along the south band across three taps. Each of its
-# FIFOs hangs from the tap of the partition that fills it, like that
-# partition's stations, and its output registers from one tap together, so
-# that the station-to-FIFO writes, the FIFO scan hops and the output stage
-# share their clock down to one tree.
+# The merge output stage spreads along the south band across two taps. Its
+# registers hang from one tap together, so that the paths inside the stage
+# share their clock down to one tree. The FIFOs go to the nearest tap like
+# every other sink, because a FIFO that reaches 2 mm from its partition's
+# tap made that tap's tree the latest by 0.4 ns.
 set merge_output {}
 set merge_x 0
 foreach iterm [$clock_net getITerms] {
@@ -126,26 +126,23 @@ foreach iterm [$clock_net getITerms] {
   set name [$inst getName]
   if {$name eq "clk_trunk_root"} continue
   set x [lindex [$inst getLocation] 0]
-  if {[regexp {^u_merge\.g_fifo\\?\[(\d)\\?\]} $name -> fifo]} {
-    set tap $fifo
-  } elseif {[string match u_merge.* $name]} {
+  if {[string match u_merge.* $name] && ![regexp {^u_merge\.g_fifo} $name]} {
     lappend merge_output $iterm
     set merge_x [expr {$merge_x + $x}]
     continue
-  } else {
-    set tap [nearest_tap $x $partition_x]
   }
+  $iterm disconnect
+  $iterm connect [lindex $register_nets [nearest_tap $x $partition_x]]
+}
+if {![llength $merge_output]} {
+  utl::error FLW 973 "no register of the merge output stage found"
+}
+set tap [nearest_tap [expr {$merge_x / [llength $merge_output]}] $partition_x]
+foreach iterm $merge_output {
   $iterm disconnect
   $iterm connect [lindex $register_nets $tap]
 }
-if {[llength $merge_output]} {
-  set tap [nearest_tap [expr {$merge_x / [llength $merge_output]}] $partition_x]
-  foreach iterm $merge_output {
-    $iterm disconnect
-    $iterm connect [lindex $register_nets $tap]
-  }
-  puts "merge output registers: [llength $merge_output] on tap $tap"
-}
+puts "merge output registers: [llength $merge_output] on tap $tap"
 detailed_placement
 
 # GATED BRANCHES

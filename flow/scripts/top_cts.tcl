@@ -184,6 +184,7 @@ estimate_parasitics -placement
 source $::env(TOP_SCRIPTS)/top_budgets.tcl
 
 # REPAIR
+source $::env(TOP_HOLD_REPAIR)
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

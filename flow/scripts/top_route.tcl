@@ -12,6 +12,19 @@ if {![grt::have_routes]} {
   set_global_routing_layer_adjustment Metal3 0.1
   set_global_routing_layer_adjustment Metal5 0.0
   source $::env(TOP_TRUNK_ROUTING)
+  source $::env(TOP_HOLD_REPAIR)
+
+  # PARTITION COVER
+  # TopMetal2 over a partition carries the supply straps alone, so that no
+  # top signal or trunk run lies over a partition that its own sign-off never
+  # saw. The partition abstract already blocks the layers below.
+  set tech [[ord::get_db] getTech]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "hcm_partition"} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block [$tech findLayer TopMetal2] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
   return
 }
 

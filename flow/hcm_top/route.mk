@@ -23,7 +23,7 @@ export TOP_SDC = $(PROJECT_ROOT)/constraints/hcm_top.func.sdc
 # The hold repair of the tree and global-route stages stops at the margin.
 export TOP_HOLD_REPAIR = $(PROJECT_ROOT)/tools/top_hold_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.3
 
 # GLOBAL ROUTE
 # One hook serves both sides of global routing and repairs antennas itself,

@@ -1,6 +1,7 @@
-# The top routes signals on every layer up to TopMetal2, over its own bands
-# and channels only, and keeps the clock below the supply straps.
-set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
+# The top routes signals up to TopMetal1, over its own bands and channels
+# only. TopMetal2 carries the supply straps and, in the gaps between them,
+# the clock trunk, whose nets the router keeps to TopMetal1 and TopMetal2.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal2
 
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

@@ -24,14 +24,22 @@ layout-top: $(TOP_PLACED)
 
 # README PICTURES
 # The trunk picture shows TopMetal1 and TopMetal2 round the centre tap of the
-# north band: supply straps grey, trunk nets red, other nets blue.
-.PHONY: picture-top
+# north band: supply straps grey, trunk nets red, other nets blue. It also
+# fails if a trunk shape leaves the north band (partition top edge to die
+# edge).
+TRUNK_BAND := 1123.94 1238.44
+.PHONY: picture-top picture-trunk-bad
 
 picture-top: $(TOP_RESULTS)/6_final.gds
 	GDS_FILE=$< PNG_FILE=doc/images/hcm_top_gds.png PNG_WIDTH=1600 \
 	  LAYER_PROPERTIES=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp timeout 600 $(PYTHON_EXE) scripts/gds_picture.py
 	DEF_FILE=$(TOP_RESULTS)/6_final.def PNG_FILE=doc/images/hcm_top_trunk.png PNG_WIDTH=1600 \
-	  PNG_AREA="2780 1100 3400 1238.44" timeout 600 $(PYTHON_EXE) scripts/trunk_picture.py
+	  PNG_AREA="2780 1100 3400 1238.44" TRUNK_BAND="$(TRUNK_BAND)" timeout 600 $(PYTHON_EXE) scripts/trunk_picture.py
+
+# The trunk check fails once the band is narrowed to miss the lower gaps.
+picture-trunk-bad: $(TOP_RESULTS)/6_final.gds
+	! DEF_FILE=$(TOP_RESULTS)/6_final.def PNG_FILE=$(BUILD)/trunk_bad.png PNG_AREA="2780 1100 3400 1238.44" \
+	  TRUNK_BAND="1150 1238.44" timeout 600 $(PYTHON_EXE) scripts/trunk_picture.py
 
 # WHOLE SIGN-OFF
 # Every level from the sources to GDS, then the sign-off command at each level

@@ -9,6 +9,7 @@ png = os.environ["PNG_FILE"]
 width = int(os.environ.get("PNG_WIDTH", "1600"))
 x1, y1, x2, y2 = [float(value) for value in os.environ["PNG_AREA"].split()]
 trunk_pattern = re.compile(os.environ.get("TRUNK_NETS", r"clk_trunk_\S+"))
+band_low, band_high = [float(value) for value in os.environ["TRUNK_BAND"].split()]
 wire_width = {"TopMetal1": 1.64, "TopMetal2": 2.0}
 
 layout = db.Layout()
@@ -18,10 +19,14 @@ kinds = {}
 for index, (name, colour) in enumerate([("supply", 0xb0b0b0), ("signal", 0x6fa8dc), ("trunk", 0xd9230f)]):
     kinds[name] = (layout.layer(index + 1, 0), colour)
 
+outside = []
+
 def add_segment(kind, points, half):
     (xa, ya), (xb, yb) = points
     box = db.DBox(min(xa, xb) - half, min(ya, yb) - half, max(xa, xb) + half, max(ya, yb) + half)
     top.shapes(kinds[kind][0]).insert(box)
+    if kind == "trunk" and (box.bottom < band_low or box.top > band_high):
+        outside.append(box)
 
 # DEF WIRING
 # Units are read from the DEF; '*' repeats the last coordinate.
@@ -67,6 +72,13 @@ with open(def_file) as stream:
 for name, (layer, colour) in kinds.items():
     print(f"{name}: {top.shapes(layer).size()} shapes")
 
+# TRUNK IN THE BAND
+# Every TopMetal1 and TopMetal2 shape of a trunk net must lie in the north
+# band, clear of the partitions below it.
+for box in outside[:10]:
+    print(f"trunk shape outside the band: {box}")
+print(f"trunk shapes outside {band_low} to {band_high} um: {len(outside)}")
+
 # PICTURE
 # The view reads the shapes back from a scratch GDS beside the picture.
 scratch = os.path.splitext(png)[0] + ".gds"
@@ -93,3 +105,6 @@ view.resize(width, height)
 view.zoom_box(box)
 view.save_image(png, width, height)
 os.remove(scratch)
+if outside:
+    raise SystemExit("TRUNK CHECK FAIL")
+print("TRUNK CHECK PASS")

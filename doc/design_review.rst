@@ -227,3 +227,67 @@ held high (so the 19 and 23 cycle totals stand), the readback and the drain
 before a packet, reset in mid-stream, earlier credit return under
 backpressure, the 4.46 ns inside for ``trip_ready``, and the field positions
 of the narrowed words.
+
+
+Review of the clock trunk change
+--------------------------------
+
+The change that moves the top's clock trunk onto TopMetal2, with one
+repeater per trunk level and the merge output stage on one tap, was
+reviewed once by a reader who had only the requirements, the plan and the
+change (the scripts, the plan's Clocking section, the figures of the first
+layout with it and a picture of the trunk). The reader worked the slews,
+the tap positions, the routing of the trunk and the balance by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 35 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The centre repeater drives both quarter runs (3.09 mm), and the
+       quarter repeaters' inputs see 0.154 ns of slew at the slow corner,
+       above 150 ps.
+     - serious (as reported)
+     - No change. The 150 ps limit of sign-off holds register clock pins
+       at the typical corner, and the trunk pins are held to the cells' own
+       limits (2.5 ns at a repeater input). A second repeater on each
+       branch would add about 0.13 ns of clock to every register. The plan
+       now states the centre net and its slew.
+     - sign-off clocks and electrical checks (pass), plan section Clocking
+   * - The centre net ran on TopMetal2 about 7 um south of the band, over
+       partition 1, where the plan keeps TopMetal2 for the supply alone.
+     - serious
+     - TopMetal2 over every partition is blocked for routing, and the top's
+       signals stop at TopMetal1, so the gaps of the band hold the trunk
+       alone.
+     - ``make picture-top`` fails if a trunk shape of TopMetal1 or
+       TopMetal2 leaves the band (fails on purpose with
+       ``make picture-trunk-bad``)
+   * - The tap balance as written had not been run, and the difference that
+       its stop rule allows between a partition and its own top registers
+       was not checked against the boundary budgets.
+     - minor
+     - Run on every later layout. The hold share left at every partition
+       pin is checked in flat timing.
+     - ``make flat-timing`` (least hold share in the run record *Clock
+       trunk on TopMetal2*)
+   * - A renamed merge or a netlist with another hierarchy separator would
+       send the merge output stage back to the nearest taps without a word.
+     - minor
+     - The trunk hook stops if it finds no register of the output stage.
+     - the flow itself (error FLW-973)
+   * - The plan gave about nineteen repeaters to a partition pin on the old
+       trunk. On the built outline it had sixteen.
+     - minor
+     - The plan says sixteen.
+     - none needed
+
+The reader found sound: the balance of the tap positions, the TopMetal2
+figures (7.25 ohm/mm, 0.09 fF/um, 3 ps of wire RC on the longest run) and
+their agreement with the measured stage delays, a 16 um gap that leaves no
+room beside the trunk at its spacing, the netlist edits of the tap
+balance, the nets that carry the trunk rule, and hold and shift mode at the
+taps.

@@ -262,17 +262,21 @@ Wire RC of that run                     3 ps against 0.10 ns of load delay
 Repeater slew at 0.31 pF                about 0.15 ns
 ======================================  ====================================
 
-The centre repeater drives both quarter runs, 3.09 mm in all, and sets the
-highest trunk slew, 0.154 ns at the slow corner, far inside the repeater's
-own input limit. The 150 ps limit of sign-off applies to register clock
+The centre repeater drives both quarter runs, 3.09 mm in all. The highest
+trunk slew, at the centre repeater's input, is 0.19 ns at the slow corner on
+the release layout, far inside the repeater's own input limit. The 150 ps limit of sign-off applies to register clock
 pins at the typical corner. TopMetal2 over a partition carries the supply
 straps alone, and the router is kept off it, so every trunk run lies in the
 band.
 
 The wire resistance stays under a tenth of the drive at the least width, so
 the rule widens nothing, and a wider wire would only add capacitance. Its
-spacing of 5 um keeps every other wire out of the gap, so each run lies alone
-between a VDD and a VSS strap, which shield it over its whole length. One
+spacing of 5 um keeps every other wire out of the gap, so a run in a gap lies
+alone between a VDD and a VSS strap, which shield it. The router does not
+keep every run in one gap, though. On the release layout the run from the
+port to the centre keeps 1.74 mm of its 3.07 mm in the gaps and jogs on
+TopMetal1 and Metal5 for the rest, which gives it 0.48 pF in place of about
+0.31 pF (run record *Clock trunk on TopMetal2*). One
 repeater per level (a step of at most 3.2 mm) keeps the slew near 0.15 ns,
 and a second repeater on the longest run would add about 0.13 ns of
 unloaded delay. The load delay stays the same however the run is cut, and the
@@ -482,7 +486,9 @@ Level              Signals                  Power
 =================  =======================  ===================================
 ``hcm_partition``  Metal1 to Metal5         Metal1, Metal5 over SRAMs,
                                             TopMetal1 grid
-``hcm_top``        all layers               Metal1, TopMetal1, TopMetal2
+``hcm_top``        Metal2 to TopMetal1,     Metal1, TopMetal1, TopMetal2
+                   clock trunk on
+                   TopMetal1 and TopMetal2
 =================  =======================  ===================================
 
 The SRAMs block Metal1 to Metal4, so inside a partition only Metal5 crosses

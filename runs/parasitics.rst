@@ -181,3 +181,7 @@ Open
   placement report still reads the platform's values.
 * Only the slack, electrical and clock checks of sign-off were run on the
   new layouts. DRC, LVS, antennas and the rest are unchecked.
+
+The flat timing misses above went with the new clock trunk, whose tap
+balance brings every tap's registers to the partitions' insertion (run
+record *Clock trunk on TopMetal2*).

@@ -55,7 +55,7 @@ signoff-top: signoff-partition
 	signoff run signoff/hcm_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/hcm_top
 
 own-checks: signoff-top
-	$(MAKE) --no-print-directory flat-timing level-figures scan-shift xcheck bench bench-one-lane antenna-top metal-area-top
+	$(MAKE) --no-print-directory flat-timing level-figures scan-shift xcheck bench bench-one-lane antenna-top metal-area-top metal-rule-top
 
 signoff: signoff-top own-checks
 
@@ -115,6 +115,23 @@ metal-area-bad:
 	$(PYTHON_EXE) tests/cases/metal_area/patches.py $(METAL_AREA_BAD)/patches.gds
 	$(PYTHON_EXE) scripts/metal_area_probe.py $(METAL_AREA_BAD)/patches.gds 30/0 0.144 0.6 0.1 20,10
 	! $(PYTHON_EXE) scripts/metal_area_probe.py $(METAL_AREA_BAD)/patches.gds 30/0 0.144 0.6 0.1 10,10 20,10
+
+# METAL2 AT THE PARTITION PATCHES
+# Sign-off's copy of the top keeps a 5 nm router patch of each partition
+# copy's Metal2 but not the via metal that it fills against, and marks M2.a
+# and M2.b there. The merged GDS is measured at the four copies instead.
+METAL_RULE_POINTS := 744.378,1115.730 2290.938,1115.730 3837.498,1115.730 5384.058,1115.730
+METAL_RULE_BAD := $(BUILD)/metal_rule_bad
+.PHONY: metal-rule-top metal-rule-bad
+
+metal-rule-top: $(TOP_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/metal_rule_probe.py $< 10/0 0.2 0.21 0.3 $(METAL_RULE_POINTS)
+
+metal-rule-bad:
+	mkdir -p $(METAL_RULE_BAD)
+	$(PYTHON_EXE) tests/cases/metal_rule/sliver.py $(METAL_RULE_BAD)/sliver.gds
+	$(PYTHON_EXE) scripts/metal_rule_probe.py $(METAL_RULE_BAD)/sliver.gds 10/0 0.2 0.21 0.3 10.1,10
+	! $(PYTHON_EXE) scripts/metal_rule_probe.py $(METAL_RULE_BAD)/sliver.gds 10/0 0.2 0.21 0.3 10.1,10 20,10
 
 # IR DROP WITH THE STRAPS FED AT THEIR ENDS
 # Whole sign-off holds every TopMetal2 strap at the supply. A parent can join

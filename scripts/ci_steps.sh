@@ -41,6 +41,9 @@ step antenna-count-fails make antenna-top-bad
 # METAL3 AREA PROBE ON A PATCH AS SMALL AS THE EXTRA RULES' MARKER
 step metal-area-fails make metal-area-bad
 
+# METAL2 RULE PROBE ON A PATCH LEFT STICKING OUT
+step metal-rule-fails make metal-rule-bad
+
 # KIT DRC RUNNER AND MARKER COUNT ON THE SAME PATCHES
 step kit-drc-fails make drc-kit-bad
 

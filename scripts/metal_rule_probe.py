@@ -1,0 +1,65 @@
+"""Width and spacing of the merged shapes of one layer around given points of a GDS.
+
+Usage: $PYTHON_EXE scripts/metal_rule_probe.py GDS LAYER/DATATYPE MIN_WIDTH MIN_SPACE HALF X,Y [X,Y ...]
+
+For each point, the shapes of the layer within 3 um of the square of side
+2 HALF um around it, from every level of the hierarchy, are merged as the
+kit's deck merges them, and the width and spacing checks of the kit's rule
+values (in um) are run on the result. Every marker that touches the square
+is printed. Exit 1, with a line starting METAL RULE FAIL, on a marker, on a
+point without a shape or on a missing layer; otherwise the last line starts
+METAL RULE PASS.
+"""
+import sys
+
+import klayout.db as db
+
+# Shapes are gathered this far around the square, in um, before merging.
+SEARCH = 3.0
+
+
+def main(argv):
+    if len(argv) < 7:
+        print(__doc__)
+        return 1
+    path, layer_text = argv[1], argv[2]
+    width, space, half = float(argv[3]), float(argv[4]), float(argv[5])
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    layer_number, datatype = (int(part) for part in layer_text.split("/"))
+    index = layout.find_layer(layer_number, datatype)
+    if index is None:
+        print(f"METAL RULE FAIL: no layer {layer_text} in {path}")
+        return 1
+    unit = layout.dbu
+    print(f"# {path}, top cell {top.name}, layer {layer_text}, width {width}, space {space}")
+    failures = []
+    for point in argv[6:]:
+        x, y = (float(part) for part in point.split(","))
+        square = db.DBox(x - half, y - half, x + half, y + half).to_itype(unit)
+        search = square.enlarged(int(SEARCH / unit), int(SEARCH / unit))
+        region = db.Region(top.begin_shapes_rec_touching(index, search)).merged()
+        if region.is_empty():
+            failures.append(f"{x:.3f},{y:.3f} has no shape")
+            continue
+        markers = []
+        for name, pairs in (("width", region.width_check(int(round(width / unit)))),
+                            ("space", region.space_check(int(round(space / unit))))):
+            for pair in pairs.each():
+                if pair.bbox().touches(square):
+                    markers.append((name, pair.to_dtype(unit)))
+        print(f"{x:.3f},{y:.3f}: {region.count()} merged polygons, {len(markers)} markers")
+        for name, pair in markers:
+            print(f"  {name} {pair}")
+            failures.append(f"{name} at {x:.3f},{y:.3f}")
+    for failure in failures:
+        print(f"METAL RULE FAIL: {failure}")
+    if failures:
+        return 1
+    print(f"METAL RULE PASS: {len(argv) - 6} points, no width or space marker")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

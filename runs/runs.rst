@@ -37,7 +37,27 @@ top-release-3        1516be4  --release, PASS     +0.489   0        +0.038      
 partition-route-6    97e06c0  GDS, sign-off       +2.004   0        +0.082          0         0    245,973
 top-route-6          3f0a2d3  GDS, sign-off       +0.249   0        +0.110          0         0    not kept
 top-route-7          8f0fa1d  GDS, sign-off       +0.110   0        +0.094          0         0    233,132
+top-route-8          4d533c7  GDS, sign-off       +0.453   0        +0.045          0         0    --
+top-route-9          4d533c7  GDS, sign-off       +0.268   0        +0.017          0         0    --
+top-route-10         4d533c7  GDS, sign-off       +0.136   0        +0.081          0         0    --
+top-route-11         a977f70  final report FAIL   --       --       --              0         0    --
+top-route-12         a977f70  GDS, sign-off       +0.083   0        +0.073          0         0    --
+top-route-13         a977f70  GDS (flow report)   --       --       --              --        0    --
+top-route-14         33f2512  GDS, sign-off       +0.410   0        +0.085          0         0    --
+top-route-15         33f2512  GDS (flow report)   --       --       --              --        0    --
+top-route-16         47d93e1  GDS, sign-off       +0.262   0        +0.058          --        0    --
+top-route-17         47d93e1  GDS, sign-off       +0.321   0        +0.058          --        0    --
+top-route-18         5349c58  GDS, sign-off       +0.361   0        +0.065          1         0    --
+top-route-19         244023e  GDS, sign-off       +0.298   0        +0.052          --        0    --
+partition-route-6    4941a75  GDS, SIGNOFF PASS   +2.004   0        +0.082          0         0    245,973
+top-route-20         4941a75  GDS, sign-off       +0.511   0        +0.043          3         0    see record
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
+
+Runs ``top-route-8`` to ``top-route-19`` were made in a working tree at
+or just after the commit named, with the change that the run record
+*Clock trunk on TopMetal2* gives for it; ``partition-route-6`` and
+``top-route-20`` are the layouts of that record's final row, rebuilt at the
+commit named. Overflow is the global router's total where it was kept.
 
 Records:
 
@@ -52,6 +72,7 @@ Records:
 * Closure revision
 * Hand-off runs (below)
 * Corner parasitics
+* Clock trunk on TopMetal2
 
 The release runs are ``signoff run --release`` on the layouts of
 ``partition-route-4`` and ``top-route-3``. The release leaves the partition's

@@ -12,15 +12,61 @@ hash banks, 20 SRAM macros in all, in a 5:1 strip between the hit finder
 
 ![The routed strip](doc/images/hcm_top_gds.png)
 
-The picture is the routed and merged GDS of the top (run `top-route-5`,
+The picture is the routed and merged GDS of the top (run `top-route-20`,
 drawn by `make picture-top`): four partitions in a row, each with its two U
 banks along the north edge, the wire-pair table against the west side of the
 middle band and the two V banks along the south edge, between the north and
 south bands of the top.
 
+![The clock trunk at the centre tap](doc/images/hcm_top_trunk.png)
+
+The clock trunk of release 1.1 round the centre tap of the north band (run
+`top-route-20`, TopMetal1 and TopMetal2 only): supply straps grey, trunk
+nets red, other nets blue. The trunk runs in the gaps between the TopMetal2
+supply straps and drops to its repeaters on TopMetal1.
+
+## Release 1.1 (in progress)
+
+Release 1.1 rebuilds the top's clock trunk on TopMetal2 with five repeaters
+to each partition pin, hangs the merge output stage from one tap, stops the
+hold repair at its margin and times every corner of the flow on sign-off's
+parasitics (run records *Clock trunk on TopMetal2* and *Corner
+parasitics*). It is not released yet. The figures below come from the
+layouts `partition-route-6` and `top-route-20`, rebuilt at commit `4941a75`
+(later commits change no flow output): the partition's whole sign-off run
+gives SIGNOFF PASS, and the top's slack, clock, electrical, power and
+flat-timing figures are from sign-off and `make flat-timing` on that
+layout. `make signoff` from a clean checkout, `signoff run --release` and
+`make handoff` have not been run on these layouts.
+
+| Figure | Release 1.0 | Release 1.1 target | Release 1.1 (`top-route-20`) |
+|---|---|---|---|
+| Hold buffers at the top, counted by script on the final database | 1,169 (`make clock-breakdown`) | at most 1,000 | 237 |
+| Mean clock insertion at the top's registers, slow corner | 3.937 ns | at most 3.0 ns | 2.740 ns |
+| Least hold share left at a partition pin, flat timing, both corners and modes | 0.009 ns | at least 0.030 ns | 0.051 ns (fast), 0.130 ns (slow) |
+| Top setup at sign-off, slow corner | +0.489 ns | at least +0.30 ns | +0.511 ns |
+| Top's own power at sign-off (its figure less its four partitions) | 20.44 mW | at most 20.4 mW, stated | 20.30 mW |
+| Flow's final slack against sign-off's, each level, corner and check | up to 0.36 ns apart | within 0.05 ns | partition within 0.027 ns; top hold within 0.013 ns, shift setup within 0.049 ns; top function setup 0.192 ns (slow) and 0.128 ns (fast) apart, open |
+| Register clock spread over both levels, slow / fast | 0.831 / 0.384 ns | reported | 0.701 / 0.297 ns |
+| Top's placed cells (less fill, taps and partitions) | 10,334 | reported | 8,940 |
+
+Open for release 1.1:
+
+- the top's whole sign-off run: with fewer than 10,000 cells of its own the
+  top now gets the kit's extra DRC rules on every whole run, and the main
+  rules mark M2.a and M2.b at a 5 nm router patch in sign-off's own copy of
+  the GDS (`signoff/pending`, tool rows; `make metal-rule-top` reads the
+  merged GDS and stands in);
+- the flow's function-mode setup at the top against sign-off's (0.07 ns from
+  the router's extraction on the merge paths, the rest from its reading of
+  port budgets; three attempts in the run record);
+- `make signoff` from a clean checkout, the release runs and the hand-off on
+  the release 1.1 layouts.
+
 ## Release 1.0
 
-Release 1.0 is commit `223ec32`. `make signoff` ran from a clean
+Release 1.0 is commit `223ec32`; main now carries the release 1.1 flow,
+and a checkout of that commit rebuilds release 1.0. `make signoff` ran from a clean
 checkout of that commit in 47 minutes (run `clean-signoff-3`). It
 rebuilt both levels to GDS, gave SIGNOFF PASS at both levels, and passed every
 script of our own (flat timing, the level figures, the scan shift, the
@@ -152,7 +198,8 @@ measurement of our own; sign-off's clock check holds clock-pin slew to
 | `make place-top` | the top through global placement |
 | `make route-partition`, `make views-partition` | the partition to GDS, and its views |
 | `make route-top` | the top to GDS |
-| `make flat-timing` | flat timing across both levels |
+| `make flat-timing` | flat timing across both levels, with the slew at every partition and SRAM clock pin |
+| `make clock-breakdown` | after sign-off of the top: its hold buffers and near-critical setup paths by path group, with where their clocks part |
 | `make level-figures` | utilization of each level, channels and bands |
 | `make scan-shift`, `make xcheck` | scan shift and four-state reset simulations |
 | `make antenna-top` | the kit's antenna deck on the merged top GDS |
@@ -160,6 +207,8 @@ measurement of our own; sign-off's clock check holds clock-pin slew to
 | `make ir-top-end-fed` | the top's static drop with the straps fed only at their ends |
 | `make drc-kit-top` | the kit's own DRC runner on the merged top GDS, markers inside the kit's SRAMs listed apart |
 | `make metal-area-top` | the Metal3 landing at `res_data[60]` of each partition copy measured in the merged GDS |
+| `make metal-rule-top` | Metal2 width and spacing at the router patch of each partition copy in the merged GDS |
+| `make picture-top` | the README pictures, and the check that every trunk shape lies in the north band |
 | `make signoff` | both levels from the sources to GDS, sign-off at each, and the project's own checks (outside CI) |
 | `make handoff` | after `make signoff`: the merged top GDS, abstracts and Liberty views of both levels, final netlists, sign-off parasitics of each corner, constraints (as written and as sign-off resolved them), the pin orders compared with `pins/` and the edge margins, in `build/handoff` with a checksum list |
 | `make pin-orders` | the pin orders of both levels against the committed copies in `pins/` |

@@ -19,17 +19,29 @@ import klayout.db as db
 SEARCH = 3.0
 
 
+def open_layer(path, layer_text):
+    """The layout, its top cell and the layer's index, or None for the index."""
+    layout = db.Layout()
+    layout.read(path)
+    layer_number, datatype = (int(part) for part in layer_text.split("/"))
+    return layout, layout.top_cell(), layout.find_layer(layer_number, datatype)
+
+
+def merged_near(layout, top, index, x, y, half_x, half_y):
+    """The window round x, y and the layer's merged shapes near it."""
+    unit = layout.dbu
+    window = db.DBox(x - half_x, y - half_y, x + half_x, y + half_y).to_itype(unit)
+    search = window.enlarged(int(SEARCH / unit), int(SEARCH / unit))
+    return window, db.Region(top.begin_shapes_rec_touching(index, search)).merged()
+
+
 def main(argv):
     if len(argv) < 7:
         print(__doc__)
         return 1
     path, layer_text = argv[1], argv[2]
     minimum, half_x, half_y = float(argv[3]), float(argv[4]), float(argv[5])
-    layout = db.Layout()
-    layout.read(path)
-    top = layout.top_cell()
-    layer_number, datatype = (int(part) for part in layer_text.split("/"))
-    index = layout.find_layer(layer_number, datatype)
+    layout, top, index = open_layer(path, layer_text)
     if index is None:
         print(f"METAL AREA FAIL: no layer {layer_text} in {path}")
         return 1
@@ -38,9 +50,7 @@ def main(argv):
     failures = []
     for point in argv[6:]:
         x, y = (float(part) for part in point.split(","))
-        window = db.DBox(x - half_x, y - half_y, x + half_x, y + half_y).to_itype(unit)
-        search = window.enlarged(int(SEARCH / unit), int(SEARCH / unit))
-        touching = db.Region(top.begin_shapes_rec_touching(index, search)).merged()
+        window, touching = merged_near(layout, top, index, x, y, half_x, half_y)
         polygons = [polygon for polygon in touching.each() if polygon.bbox().touches(window)]
         if not polygons:
             print(f"{x:.3f},{y:.3f}: no shape")

@@ -12,10 +12,7 @@ METAL RULE PASS.
 """
 import sys
 
-import klayout.db as db
-
-# Shapes are gathered this far around the square, in um, before merging.
-SEARCH = 3.0
+from metal_area_probe import merged_near, open_layer
 
 
 def main(argv):
@@ -24,11 +21,7 @@ def main(argv):
         return 1
     path, layer_text = argv[1], argv[2]
     width, space, half = float(argv[3]), float(argv[4]), float(argv[5])
-    layout = db.Layout()
-    layout.read(path)
-    top = layout.top_cell()
-    layer_number, datatype = (int(part) for part in layer_text.split("/"))
-    index = layout.find_layer(layer_number, datatype)
+    layout, top, index = open_layer(path, layer_text)
     if index is None:
         print(f"METAL RULE FAIL: no layer {layer_text} in {path}")
         return 1
@@ -37,18 +30,14 @@ def main(argv):
     failures = []
     for point in argv[6:]:
         x, y = (float(part) for part in point.split(","))
-        square = db.DBox(x - half, y - half, x + half, y + half).to_itype(unit)
-        search = square.enlarged(int(SEARCH / unit), int(SEARCH / unit))
-        region = db.Region(top.begin_shapes_rec_touching(index, search)).merged()
+        square, region = merged_near(layout, top, index, x, y, half, half)
         if region.is_empty():
             failures.append(f"{x:.3f},{y:.3f} has no shape")
             continue
         markers = []
         for name, pairs in (("width", region.width_check(int(round(width / unit)))),
                             ("space", region.space_check(int(round(space / unit))))):
-            for pair in pairs.each():
-                if pair.bbox().touches(square):
-                    markers.append((name, pair.to_dtype(unit)))
+            markers += [(name, pair.to_dtype(unit)) for pair in pairs.each() if pair.bbox().touches(square)]
         print(f"{x:.3f},{y:.3f}: {region.count()} merged polygons, {len(markers)} markers")
         for name, pair in markers:
             print(f"  {name} {pair}")

@@ -10,7 +10,10 @@ Figures come from the layouts of runs ``top-route-5`` and
 ``partition-route-5`` (see *Runs*), which run ``clean-signoff-3`` rebuilt bit
 for bit from a clean checkout of release 1.0 (commit ``223ec32``). Each figure
 names its run. Flat timing across both levels was made with ``make
-flat-timing`` in ``clean-signoff-3``.
+flat-timing`` in ``clean-signoff-3``. Release 1.1, in progress, moves the
+top's clock trunk onto TopMetal2, keeps the top's signals to TopMetal1 and
+lowers the clock insertion at the top's registers to 2.740 ns slow (README);
+these notes take its figures with its hand-off.
 
 
 Outline and placement

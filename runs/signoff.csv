@@ -2,18 +2,18 @@ name,figure,value
 hcm_partition,bench_hits_per_kcycle,1000
 hcm_partition,bench_lanes,2
 hcm_partition,bench_latency_max_cycles,19
-hcm_partition,cell_area_um2,244280
+hcm_partition,cell_area_um2,245973
 hcm_partition,core_area_um2,1.49837e+06
 hcm_partition,die_area_um2,1.5296e+06
 hcm_partition,excepted_endpoints,0
 hcm_partition,exceptions,4
-hcm_partition,hold_slack_ns,0.087515
+hcm_partition,hold_slack_ns,0.082091
 hcm_partition,period_ns,8.51
-hcm_partition,power_mw,32.2893
-hcm_partition,setup_slack_ns,1.61488
+hcm_partition,power_mw,32.4713
+hcm_partition,setup_slack_ns,2.00411
 hcm_partition,synth_cells,8335
 hcm_partition,timed_endpoints,11026
-hcm_partition,wire_length_um,984694
+hcm_partition,wire_length_um,984677
 hcm_top,bench_hits_per_kcycle,1000
 hcm_top,bench_lanes,2
 hcm_top,bench_latency_max_cycles,19

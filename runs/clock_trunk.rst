@@ -35,8 +35,7 @@ stations to merge         229      0.064         trunk (quarter)  0.090   0.082
 partitions to stations    117      0.242         trunk (tap)      0.041   0.096
 merge to outputs          86       0.159         local tree       0.041   0.134
 north inputs to stations  52       0.505         port, trunk      0.125   0.055
-router, config to         46       0.593         trunk (centre)   0.125   0.055
-stations
+router, config            46       0.593         trunk (centre)   0.125   0.055
 ========================  =======  ============  ===============  ======  =====
 
 * Paths between taps part in the trunk, up to 2.6 ns of clock from their
@@ -126,25 +125,22 @@ recorded in ``runs/signoff.csv``). The top's slack, clock and electrical
 checks pass; its whole run is described under *Open* below. Flat timing uses
 the sign-off parasitics of both levels.
 
-==============================================  ==============  ==============  ===========
-Figure                                          Release 1.0     Release 1.1     Target
-==============================================  ==============  ==============  ===========
-Hold buffers at the top (``make clock-          1,169           237             at most
-breakdown``)                                                                    1,000
-Mean clock insertion, top registers, slow       3.937 ns        2.740 ns        at most 3.0
-Mean clock insertion, top registers, fast       1.783 ns        1.204 ns        --
-Least hold share at a partition pin, flat       0.009 ns        0.051 ns        at least
-timing, both corners and modes                                                  0.030
-Top setup at sign-off, slow                     +0.489 ns       +0.511 ns       at least
-                                                                                +0.30
-Top hold at sign-off, fast                      +0.038 ns       +0.043 ns       positive
-Top's own power at sign-off                     20.44 mW        20.30 mW        at most 20.4
-Register clock spread over both levels, slow    0.831 ns        0.701 ns        --
-Register clock spread over both levels, fast    0.384 ns        0.297 ns        --
-Top's placed cells (less fill, taps and         10,334          8,940           --
-partitions)
-Flat timing, worst setup slow / hold fast       +0.107 / +0.037  +0.342 / +0.019  positive
-==============================================  ==============  ==============  ===========
+==============================================  ===========  ===========  =================
+Figure                                          Release 1.0  Release 1.1  Target
+==============================================  ===========  ===========  =================
+Hold buffers at the top (make clock-breakdown)  1,169        237          at most 1,000
+Mean clock insertion, top registers, slow       3.937 ns     2.740 ns     at most 3.0 ns
+Mean clock insertion, top registers, fast       1.783 ns     1.204 ns     --
+Least hold share at a partition pin (flat)      0.009 ns     0.051 ns     at least 0.030 ns
+Top setup at sign-off, slow                     +0.489 ns    +0.511 ns    at least +0.30 ns
+Top hold at sign-off, fast                      +0.038 ns    +0.043 ns    positive
+Top's own power at sign-off                     20.44 mW     20.30 mW     at most 20.4 mW
+Register clock spread, both levels, slow        0.831 ns     0.701 ns     --
+Register clock spread, both levels, fast        0.384 ns     0.297 ns     --
+Top's placed cells (less fill and partitions)   10,334       8,940        --
+Flat timing, worst setup slow                   +0.107 ns    +0.342 ns    positive
+Flat timing, worst hold fast                    +0.037 ns    +0.019 ns    positive
+==============================================  ===========  ===========  =================
 
 The top's own power is sign-off's per-instance power of the top
 (``power/instances.tsv``) less the partitions, which sign-off counts at the

@@ -218,9 +218,13 @@ Open
   M2.a and M2.b at a 5 nm router patch of each partition copy, which
   sign-off's own copy of the GDS keeps without the via metal that it fills
   against (``signoff/pending``; ``make metal-rule-top`` reads the merged
-  GDS and finds no marker). Every other check of the run passed (slack,
-  clocks, electrical, power, IR, antennas, LVS, gate simulation, coverage,
-  mutants and the rest).
+  GDS and finds no marker). Four of the six extra decks ended without a
+  marker; two had not ended after 3 h 20 min, and the run was stopped there,
+  so drc, levels, goals and record were not decided and the top's figures
+  are not in ``runs/signoff.csv``. Every other check of the run passed
+  (slack, clocks, electrical, power, IR, antennas, LVS, gate simulation,
+  coverage, mutants and the rest); the partial log is in
+  ``runs/signoff_hcm_top_1.1.txt``.
 * ``make signoff`` from a clean checkout, ``signoff run --release`` and
   ``make handoff`` were not run on these layouts.
 * The flow still does not time the typical corner.

@@ -56,7 +56,10 @@ Open for release 1.1:
   top now gets the kit's extra DRC rules on every whole run, and the main
   rules mark M2.a and M2.b at a 5 nm router patch in sign-off's own copy of
   the GDS (`signoff/pending`, tool rows; `make metal-rule-top` reads the
-  merged GDS and stands in);
+  merged GDS and stands in). Two of the six extra decks had not ended after
+  3 h 20 min and the run was stopped, so drc, levels, goals and record were
+  not decided; every other check of the run passed
+  (`runs/signoff_hcm_top_1.1.txt`);
 - the flow's function-mode setup at the top against sign-off's (0.07 ns from
   the router's extraction on the merge paths, the rest from its reading of
   port budgets; three attempts in the run record);

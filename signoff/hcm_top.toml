@@ -95,7 +95,9 @@ driver = "sg13g2_buf_4"
 load_ff = 15
 
 # DECKS
-# The top holds over 10,000 cells, so a release leaves the kit's extra rules
-# out as well; the partition passed them alone (partition run 3).
+# Sign-off counts the top's own cells only (8,940 in release 1.1, under
+# 10,000), so it turns the kit's extra rules on at every whole run and at a
+# release whatever this key says; the partition passed them alone (partition
+# run 3).
 [decks]
 extra_rules = false

@@ -9,7 +9,8 @@ TOP_NETLIST := $(TOP_BUILD)/synth/hcm_top.v
 TOP_ROUTE_SCRIPTS := flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl flow/scripts/top_budgets.tcl \
   flow/scripts/top_route.tcl
 TOP_FLOW_SCRIPTS := $(filter-out $(TOP_ROUTE_SCRIPTS),$(sort $(wildcard flow/scripts/top_*.tcl))) \
-  flow/scripts/partition_tracks.tcl flow/scripts/scan_swap.tcl flow/scripts/corner_rc.tcl tools/top_place_repair.tcl
+  flow/scripts/partition_tracks.tcl flow/scripts/scan_swap.tcl flow/scripts/corner_rc.tcl tools/top_place_repair.tcl \
+  pins/hcm_top_north.csv pins/hcm_top_south.csv pins/hcm_top_west.csv
 TOP_THREADS := 4
 
 # PARTITION VIEWS

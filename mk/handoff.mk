@@ -52,7 +52,7 @@ handoff: $(TOP_HANDOFF_VIEW_FILES) $(PART_VIEW_FILES) pin-orders
 # The neighbours work from the copies committed in pins/, so a layout that
 # moves a pin stops the hand-off until its orders are committed again
 # (make pin-orders-update, then review the diff).
-PIN_FILES := hcm_top_north.csv hcm_top_south.csv hcm_partition.csv
+PIN_FILES := hcm_top_north.csv hcm_top_south.csv hcm_top_west.csv hcm_partition.csv
 PIN_REFERENCE ?= pins
 
 # $(call pin-compare,REFERENCE_DIR)
@@ -68,6 +68,7 @@ pin-orders-write: $(TOP_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.odb scripts
 	rm -rf $(HANDOFF)/pins && mkdir -p $(HANDOFF)/pins
 	$(call pin-order,$(TOP_RESULTS)/6_final.odb,north,$(HANDOFF)/pins/hcm_top_north.csv)
 	$(call pin-order,$(TOP_RESULTS)/6_final.odb,south,$(HANDOFF)/pins/hcm_top_south.csv)
+	$(call pin-order,$(TOP_RESULTS)/6_final.odb,west,$(HANDOFF)/pins/hcm_top_west.csv)
 	$(call pin-order,$(PART_RESULTS)/6_final.odb,,$(HANDOFF)/pins/hcm_partition.csv)
 
 pin-orders: pin-orders-write

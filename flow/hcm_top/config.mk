@@ -45,6 +45,13 @@ export MAKE_TRACKS = $(TOP_SCRIPTS)/partition_tracks.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export IO_CONSTRAINTS = $(TOP_SCRIPTS)/top_pins.tcl
+
+# PIN POSITIONS
+# The regions above steer the first placement only. The signal pins then go
+# back to the positions handed off in pins/, so that a new placement moves no
+# pin that the neighbours build against.
+export TOP_PIN_FILES = $(addprefix $(PROJECT_ROOT)/pins/,hcm_top_north.csv hcm_top_south.csv hcm_top_west.csv)
+export PRE_IO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_pin_positions.tcl
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
 
 # SCAN

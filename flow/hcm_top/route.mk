@@ -21,9 +21,12 @@ export TOP_SDC = $(PROJECT_ROOT)/constraints/hcm_top.func.sdc
 
 # REPAIR
 # The hold repair of the tree and global-route stages stops at the margin.
+# The setup margin is the top's +0.30 ns at sign-off and the 0.07 ns by which
+# the flow's reading of paths inside the top has been seen to differ from
+# sign-off's, either way.
 export TOP_HOLD_REPAIR = $(PROJECT_ROOT)/tools/top_hold_repair.tcl
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.3
+export SETUP_SLACK_MARGIN = 0.4
 
 # GLOBAL ROUTE
 # One hook serves both sides of global routing and repairs antennas itself,
@@ -43,5 +46,5 @@ export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # FINAL REPORT
 # Each corner is extracted and timed on its own parasitics, in both modes.
-export POST_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/final_corners.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_report.tcl
 export SHIFT_SDC = $(PROJECT_ROOT)/constraints/hcm_top.shift.sdc

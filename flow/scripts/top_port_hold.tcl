@@ -1,0 +1,22 @@
+# INPUT HOLD AT THE PORTS
+# The router's timer launches an input that counts from a -reference_pin at
+# that pin's late arrival in a hold check, where sign-off takes the early
+# one, so the router reads every input path's hold high by the spread of
+# the derates over the clock latency. For the flow's repair the minimum
+# input delays are lowered by that spread at the fast corner, where hold is
+# decided. The tree stage prices the trunk's wires heavier than the routes
+# will be, so the spread comes out a little large. The change carries into
+# the later stages with the constraints, and the final report puts the
+# committed figures back.
+set hold_spread [expr {(1.05 - 0.95) * [mean_clock_arrival clk fast]}]
+set hold_inputs [get_ports {hit_*_valid hit_*_data[*] trip_ready scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk] -min [format %.3f [expr {-$hold_spread}]] $hold_inputs
+puts [format "port hold: minimum input delay %.3f ns on %d ports for repair" [expr {-$hold_spread}] [llength $hold_inputs]]
+
+# An output's hold check is captured at the same late arrival, where sign-off
+# again takes the early one, so the router reads it low by the same spread.
+# Without this the hit_c_ready feedthrough took hold buffers for both ends
+# and lost 0.3 ns of setup.
+set hold_outputs [get_ports {hit_*_ready trip_valid trip_data[*] scan_out[*]}]
+set_output_delay {*}[at_mean_arrival clk] -min [format %.3f $hold_spread] $hold_outputs
+puts [format "port hold: minimum output delay %.3f ns on %d ports for repair" $hold_spread [llength $hold_outputs]]

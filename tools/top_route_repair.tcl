@@ -12,11 +12,12 @@
 # nothing that the first pass left.
 #
 # The flow's final slack reads within 0.03 ns of sign-off's on hold, and
-# up to 0.09 ns low on setup. The setup margin of 0.30 ns is the setup that
-# the release asks of the top at sign-off, and 0.05 ns is kept on hold. The
-# hold repair stops at its margin, as in the earlier stages.
+# within 0.07 ns either way on setup inside the top. The setup margin of
+# 0.40 ns is the setup that the release asks of the top at sign-off and that
+# difference, and 0.05 ns is kept on hold. The hold repair stops at its
+# margin, as in the earlier stages.
 set_propagated_clock [all_clocks]
-repair_routed_timing -setup_margin 0.30 -hold_margin 0.05 -hold_args -hold_missed_only \
+repair_routed_timing -setup_margin 0.40 -hold_margin 0.05 -hold_args -hold_missed_only \
   -extract_args [list -ext_model_file $::env(RCX_RULES_SLOW)]
 repair_routed_timing -setup_margin 0.05 -hold_margin 0.05 -hold_args -hold_missed_only -skip_design \
   -extract_args [list -ext_model_file $::env(RCX_RULES_FAST)]

@@ -92,8 +92,8 @@ $(TOP_RESULTS)/5_1_grt.odb: flow/scripts/antennas.tcl
 $(TOP_RESULTS)/5_route.odb: $(RCX_CORNER_RULES)
 $(TOP_FINAL): flow/scripts/final_corners.tcl flow/scripts/top_final_report.tcl $(RCX_CORNER_RULES)
 
-# The tree hook lowers the minimum input delays for the repair.
-$(TOP_RESULTS)/4_cts.odb: flow/scripts/top_port_hold.tcl
+# The global-route repair moves the minimum port delays.
+$(TOP_RESULTS)/5_1_grt.odb: flow/scripts/top_port_hold.tcl
 $(TOP_VIEW_FILES): flow/scripts/corner_rc.tcl
 
 .PHONY: synth-top partition-views place-top early-top route-top flat-timing flat-timing-bad level-figures \

@@ -10,8 +10,11 @@ export TOP_TRUNK_STEP = 3200
 export TOP_TRUNK_ROUTING = $(PROJECT_ROOT)/tools/top_trunk_routing.tcl
 
 # Leaves of eight sinks keep the fanout limit on the clock too, and the skew
-# bound keeps the builder from trading skew for data slack.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15
+# bound keeps the builder from trading skew for data slack. The trees under
+# the taps go without the 16x cells, which drove leaves of a few registers
+# and took 0.76 mW at 33 cells on the layout with the handed-off pins.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 
 # The hook sources the constraints again once the tree stands, so that the
 # port delays follow the mean register arrival, and only then repairs timing.

@@ -182,7 +182,6 @@ source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(TOP_SCRIPTS)/top_budgets.tcl
-source $::env(TOP_SCRIPTS)/top_port_hold.tcl
 
 # REPAIR
 source $::env(TOP_HOLD_REPAIR)

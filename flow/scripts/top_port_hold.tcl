@@ -4,19 +4,34 @@
 # one, so the router reads every input path's hold high by the spread of
 # the derates over the clock latency. For the flow's repair the minimum
 # input delays are lowered by that spread at the fast corner, where hold is
-# decided. The tree stage prices the trunk's wires heavier than the routes
-# will be, so the spread comes out a little large. The change carries into
-# the later stages with the constraints, and the final report puts the
-# committed figures back.
+# decided. It is taken on the global routes, since the tree stage prices
+# the trunk so heavily that a correction there padded every input twice
+# over. The change carries into the routed repair with the constraints, and
+# the final report puts the committed figures back.
+if {[info commands mean_clock_arrival] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+set ::clock_tree_built 1
+
+# The reference pin is the one that the tree stage chose and kept.
+set stage_sdc [open $::env(RESULTS_DIR)/4_cts.sdc]
+set pattern {set_input_delay [-0-9.]+ -clock \[get_clocks \{clk\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{hit_c_valid\}\]}
+if {![regexp $pattern [read $stage_sdc] line reference]} {
+  utl::error FLW 985 "no minimum input delay on hit_c_valid in 4_cts.sdc"
+}
+close $stage_sdc
+set outside [list -clock clk -reference_pin [get_pins $reference]]
+
 set hold_spread [expr {(1.05 - 0.95) * [mean_clock_arrival clk fast]}]
 set hold_inputs [get_ports {hit_*_valid hit_*_data[*] trip_ready scan_in[*]}]
-set_input_delay {*}[at_mean_arrival clk] -min [format %.3f [expr {-$hold_spread}]] $hold_inputs
+set_input_delay {*}$outside -min [format %.3f [expr {-$hold_spread}]] $hold_inputs
 puts [format "port hold: minimum input delay %.3f ns on %d ports for repair" [expr {-$hold_spread}] [llength $hold_inputs]]
 
+# OUTPUT HOLD AT THE PORTS
 # An output's hold check is captured at the same late arrival, where sign-off
 # again takes the early one, so the router reads it low by the same spread.
 # Without this the hit_c_ready feedthrough took hold buffers for both ends
 # and lost 0.3 ns of setup.
 set hold_outputs [get_ports {hit_*_ready trip_valid trip_data[*] scan_out[*]}]
-set_output_delay {*}[at_mean_arrival clk] -min [format %.3f $hold_spread] $hold_outputs
+set_output_delay {*}$outside -min [format %.3f $hold_spread] $hold_outputs
 puts [format "port hold: minimum output delay %.3f ns on %d ports for repair" $hold_spread [llength $hold_outputs]]

@@ -5,7 +5,13 @@
 # margin, 949 in all), and the routed repair takes over once the wires are
 # extracted. The stock helper is replaced for the rest of the stage by one
 # that gives the same margins and stops padding at the margin.
+#
+# On global routes the helper first moves the minimum port delays as
+# sign-off reads them (top_port_hold.tcl).
 proc ::repair_timing_helper {args} {
+  if {[grt::have_routes]} {
+    uplevel #0 [list source $::env(TOP_SCRIPTS)/top_port_hold.tcl]
+  }
   repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns 100 -hold_missed_only {*}$args -verbose
 }

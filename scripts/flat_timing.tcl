@@ -39,12 +39,12 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
 # PORT HOLD AS SIGN-OFF READS IT
-# This timer launches an input's hold check, and captures an output's, at the
-# late arrival of the -reference_pin, where sign-off takes the early one. The
-# minimum port delays are moved by that spread, the derates' tenth of the
-# mean clock arrival, so that the port paths read as at sign-off. Unmoved,
+# This timer reads hold on the port paths, whose delays count from a
+# -reference_pin, apart from sign-off by about the spread that the derates
+# put on that pin's arrival, a tenth of the clock latency. Unmoved,
 # trip_data[16] read -0.002 ns at the fast corner where sign-off read
-# +0.104 ns.
+# +0.104 ns, so the minimum port delays are moved by that spread, as in the
+# flow's repair.
 set outside [at_mean_arrival clk]
 set spread [expr {(1.05 - 0.95) * [mean_clock_arrival clk]}]
 set_input_delay {*}$outside -min [format %.3f [expr {-$spread}]] [get_ports {hit_*_valid hit_*_data[*] trip_ready scan_in[*]}]

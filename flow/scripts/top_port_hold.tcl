@@ -1,13 +1,14 @@
 # INPUT HOLD AT THE PORTS
-# The router's timer launches an input that counts from a -reference_pin at
-# that pin's late arrival in a hold check, where sign-off takes the early
-# one, so the router reads every input path's hold high by the spread of
-# the derates over the clock latency. For the flow's repair the minimum
-# input delays are lowered by that spread at the fast corner, where hold is
-# decided. It is taken on the global routes, since the tree stage prices
-# the trunk so heavily that a correction there padded every input twice
-# over. The change carries into the routed repair with the constraints, and
-# the final report puts the committed figures back.
+# With the pins at their handed-off places, sign-off read hold at
+# hit_u_data[18] at -0.052 ns (fast corner) while the router's timer read
+# every path at +0.056 ns or more. The input delays count from a
+# -reference_pin, and the gap is about the spread that the derates put on
+# that pin's arrival, a tenth of the clock latency, so for the flow's repair
+# the minimum input delays are lowered by that spread at the fast corner,
+# where hold is decided. It is taken on the global routes, since the tree
+# stage prices the trunk so heavily that a correction there padded every
+# input twice over. The change carries into the routed repair with the
+# constraints, and the final report puts the committed figures back.
 if {[info commands mean_clock_arrival] eq ""} {
   source /opt/signoff/sdc.tcl
 }
@@ -28,10 +29,9 @@ set_input_delay {*}$outside -min [format %.3f [expr {-$hold_spread}]] $hold_inpu
 puts [format "port hold: minimum input delay %.3f ns on %d ports for repair" [expr {-$hold_spread}] [llength $hold_inputs]]
 
 # OUTPUT HOLD AT THE PORTS
-# An output's hold check is captured at the same late arrival, where sign-off
-# again takes the early one, so the router reads it low by the same spread.
-# Without this the hit_c_ready feedthrough took hold buffers for both ends
-# and lost 0.3 ns of setup.
+# The router reads an output's hold low by about the same spread, so the
+# minimum output delays are raised by it. Without this the hit_c_ready
+# feedthrough took hold buffers for both ends and lost 0.3 ns of setup.
 set hold_outputs [get_ports {hit_*_ready trip_valid trip_data[*] scan_out[*]}]
 set_output_delay {*}$outside -min [format %.3f $hold_spread] $hold_outputs
 puts [format "port hold: minimum output delay %.3f ns on %d ports for repair" $hold_spread [llength $hold_outputs]]

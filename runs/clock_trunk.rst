@@ -116,98 +116,177 @@ top-route-20   setup margin 0.3 ns before routing          237      +0.511    +0
   repairs as well, so the merge paths reach the routes with it.
 
 
+Pins at their handed-off places
+-------------------------------
+
+``top-route-20`` left the pin placer free inside the middle third of each
+edge, and it moved 124 of the 126 north pins and 65 of the 66 south pins
+from the positions handed off with release 1.0 (the hand-off's pin compare,
+``make pin-orders``). The neighbours build against those positions, so the
+pins now go back to the committed orders before the pin placer runs
+(``flow/scripts/top_pin_positions.tcl``), and the west edge's twelve pins are
+committed and compared too. The placement regions still steer the first
+placement.
+
+With the input registers now beside their pins, hold at the ports decided
+the next runs. Sign-off of ``top-route-21``, fast corner::
+
+  fail hold/func/fast_1p32V_m40C: -0.051575 ns (at least 0),
+    hit_u_data[18] to u_input_u.data[18]$_DFF_PP0_/D; 55 of 5441 endpoints miss
+  fail hold/func/typ_1p20V_25C: -0.022633 ns (at least 0), hit_u_data[18] ...
+
+The flow's final report read +0.056 ns as its worst hold. The input delays
+count from a ``-reference_pin``, and the gap is about the spread that the
+derates put on that pin's arrival at the fast corner, a tenth of the clock
+latency. The fix moves the minimum port delays by that spread for the repair
+only (``flow/scripts/top_port_hold.tcl``) and puts the committed figures back
+for the final report.
+
+==============  ============================================  ========  ========  =======  =========
+Run             Change                                        Setup ns  Hold ns   Hold     Top's own
+                                                              sign-off  sign-off  buffers  power, mW
+==============  ============================================  ========  ========  =======  =========
+top-route-20    before                                        +0.511    +0.043    237      20.30
+top-route-21    pins at their handed-off places               +0.552    -0.052    --       --
+top-route-22    input minimum delays lowered at the tree      +0.279    +0.057    --       --
+top-route-23    setup margin 0.40 ns                          +0.256    +0.045    --       --
+top-route-24    output minimum delays raised too              +0.447    +0.050    282      20.72
+top-route-25    register trees without 16x cells              +0.484    +0.058    302      20.58
+top-route-26    leaf clusters at most 60 um across            +0.525    +0.056    337      20.92
+top-route-27    port delays moved on the global routes        +0.510    +0.053    224      20.41
+==============  ============================================  ========  ========  =======  =========
+
+* ``top-route-22`` fixed hold, but setup fell to +0.279 ns on
+  ``u_input_c.data[24]`` to ``u_config.readback_word[3]``, where the flow
+  read +0.312 ns against its 0.30 ns margin, with an ``sg13g2_inv_1``
+  driving 191 fF at 1.2 ns of slew. The flow's reading of paths inside the
+  top lies up to 0.07 ns either side of sign-off's, so ``top-route-23``
+  repairs to 0.40 ns.
+* ``top-route-23`` lost setup on the ``hit_c_ready`` feedthrough (+0.256 ns):
+  with the inputs lowered, the feedthrough's hold check took buffers at its
+  input (``hold6428``) and at its output (``hold5648``, ``hold6345``,
+  ``hold6346``). The router also reads an output's hold low by about the same
+  spread, so ``top-route-24`` raises the minimum output delays by it.
+* ``top-route-24`` met timing, but the top's own power rose to 20.72 mW, over
+  the 20.4 mW target. Against ``top-route-20`` the register trees took
+  0.18 mW more (958 cells against 917, 33 of them ``sg13g2_buf_16``), and the
+  hold buffers on the now busy input paths 0.13 mW more (0.167 against
+  0.038 mW).
+* ``top-route-25`` builds the register trees without the 16x cells, which
+  drove leaves of a few registers: 20.58 mW.
+* ``top-route-26`` also bounds the leaf clusters to 60 um across, to shorten
+  the leaf wires. The tree grew to 1,494 cells and took 20.92 mW. Dropped.
+* ``top-route-27`` moves the port delays on the global routes instead of
+  after the tree. The tree stage prices the trunk so heavily that its spread
+  came out at 0.174 ns, where the routed clock gives 0.12 ns, and its repair
+  padded the inputs on placement estimates before the global routes padded
+  them again. On the global routes the spread is 0.166 ns. The hold buffers
+  fell from 302 to 224 (0.071 mW), and the top's own power to 20.41 mW.
+
+
 Release 1.1 layout
 ------------------
 
-``partition-route-6`` and ``top-route-20`` are rebuilt from the committed
+``partition-route-6`` and ``top-route-27`` are rebuilt from the committed
 flow. The partition's whole sign-off run gives SIGNOFF PASS (figures
-recorded in ``runs/signoff.csv``). The top's slack, clock and electrical
-checks pass; its whole run is described under *Open* below. Flat timing uses
-the sign-off parasitics of both levels.
+recorded in ``runs/signoff.csv``). On the top, every check of sign-off but
+drc and faults passes (``top-figures-3``); its whole runs are described
+under *Open* below. Flat timing uses the sign-off parasitics of both levels,
+and ``top-route-20`` is the layout before the pins went back.
 
-==============================================  ===========  ===========  =================
-Figure                                          Release 1.0  Release 1.1  Target
-==============================================  ===========  ===========  =================
-Hold buffers at the top (make clock-breakdown)  1,169        237          at most 1,000
-Mean clock insertion, top registers, slow       3.937 ns     2.740 ns     at most 3.0 ns
-Mean clock insertion, top registers, fast       1.783 ns     1.204 ns     --
-Least hold share at a partition pin (flat)      0.009 ns     0.051 ns     at least 0.030 ns
-Top setup at sign-off, slow                     +0.489 ns    +0.511 ns    at least +0.30 ns
-Top hold at sign-off, fast                      +0.038 ns    +0.043 ns    positive
-Top's own power at sign-off                     20.44 mW     20.30 mW     at most 20.4 mW
-Register clock spread, both levels, slow        0.831 ns     0.701 ns     --
-Register clock spread, both levels, fast        0.384 ns     0.297 ns     --
-Top's placed cells (less fill and partitions)   10,334       8,940        --
-Flat timing, worst setup slow                   +0.107 ns    +0.342 ns    positive
-Flat timing, worst hold fast                    +0.037 ns    +0.019 ns    positive
-==============================================  ===========  ===========  =================
+==============================================  ===========  ============  ============  =================
+Figure                                          Release 1.0  top-route-20  top-route-27  Target
+==============================================  ===========  ============  ============  =================
+Hold buffers at the top (make clock-breakdown)  1,169        237           224           at most 1,000
+Mean clock insertion, top registers, slow       3.937 ns     2.740 ns      2.964 ns      at most 3.0 ns
+Mean clock insertion, top registers, fast       1.783 ns     1.204 ns      1.278 ns      --
+Least hold share at a partition pin (flat)      0.009 ns     0.051 ns      0.057 ns      at least 0.030 ns
+Top setup at sign-off, slow                     +0.489 ns    +0.511 ns     +0.510 ns     at least +0.30 ns
+Top hold at sign-off, fast                      +0.038 ns    +0.043 ns     +0.053 ns     positive
+Top's own power at sign-off                     20.44 mW     20.30 mW      20.41 mW      at most 20.4 mW
+Register clock spread, both levels, slow        0.831 ns     0.701 ns      0.369 ns      --
+Register clock spread, both levels, fast        0.384 ns     0.297 ns      0.164 ns      --
+Top's placed cells (less fill and partitions)   10,334       8,940         8,966         --
+Flat timing, worst setup slow                   +0.107 ns    +0.342 ns     +0.347 ns     positive
+Flat timing, worst hold fast                    +0.037 ns    +0.019 ns     +0.053 ns     positive
+==============================================  ===========  ============  ============  =================
 
 The top's own power is sign-off's per-instance power of the top
 (``power/instances.tsv``) less the partitions, which sign-off counts at the
-32.47 mW of the partition's own run (32.29 mW in release 1.0). The hold
-buffers by group, on the release layout, fast corner:
+32.47 mW of the partition's own run (32.29 mW in release 1.0). On
+``top-route-27`` it is 20.413 mW, below release 1.0's 20.44 mW and equal to
+the target's 20.4 mW at its one decimal, but 0.013 mW above 20.40. The
+register trees without 16x cells are slower, so the tap balance delays the
+partition clock pins to meet them: insertion rose by 0.22 ns at the slow
+corner against ``top-route-20``, and the spread over both levels halved.
+The hold buffers by group, fast corner:
 
 ======================  =======  ==========  ================
 Group                   Buffers  Worst hold  Clocks part at
                                  ns
 ======================  =======  ==========  ================
-partitions to stations  84       0.190       tap
-scan hops               83       0.069       trunk (centre)
-stations to merge       53       0.151       trunk (quarter)
-within the north band   17       0.065       port
+within the north band   98       0.155       trunk (west)
+scan hops               74       0.079       local tree
+stations to merge       51       0.130       trunk (quarter)
+other                   1        0.241       --
 ======================  =======  ==========  ================
 
-The trunk reaches the partition clock pins through five repeaters: the pin
-slew is 0.034 ns slow and 0.015 ns fast, the SRAM clock pins inside keep
-0.042 and 0.020 ns, and the SRAM lead over the partition's registers is
-1.035 and 0.421 ns (``make flat-timing``). The run from the port to the
-centre keeps 1.74 mm of its 3.07 mm on TopMetal2 in the band's gaps and
-jogs on TopMetal1 (1.37 mm) and Metal5 (0.42 mm) for the rest, which gives
+The trunk reaches the partition clock pins through five repeaters and the
+tap balance's delay stage: the pin slew is 0.105 to 0.113 ns slow and 0.043
+to 0.046 ns fast, the SRAM clock pins inside keep 0.042 and 0.020 ns, and
+the SRAM lead over the partition's registers is 1.038 and 0.423 ns
+(``make flat-timing``). On ``top-route-20`` the run from the port to the
+centre kept 1.74 mm of its 3.07 mm on TopMetal2 in the band's gaps and
+jogged on TopMetal1 (1.37 mm) and Metal5 (0.42 mm) for the rest, which gave
 its repeater 0.48 pF and 0.19 ns of slew at the slow corner. A length bound
 on the trunk nets and a TopMetal2 adjustment of zero (two runs in a scratch
 tree) left that routing unchanged. Every trunk shape lies in the north
 band (``make picture-top``).
-
 
 Flow against sign-off
 ---------------------
 
 The flow's final report reads each corner on its own extraction and the
 committed constraints (the flow's own bounds on the partition inputs taken
-out). *Inside* leaves out paths from input ports and to output ports.
+out, and the port delays of the repair put back). *Inside* leaves out paths
+from input ports and to output ports. Setup includes recovery checks on
+both sides. Figures of ``top-route-27`` and ``top-figures-3``:
 
-=====  ======  =====  =============  =============  ===========
-Mode   Corner  Check  Flow (inside)  Sign-off       Apart
-=====  ======  =====  =============  =============  ===========
-func   slow    setup  0.319 (0.443)  0.511          0.192
-func   slow    hold   0.254 (0.254)  0.241          0.013
-func   fast    setup  0.977          1.105          0.128
-func   fast    hold   0.050 (0.050)  0.043          0.007
-shift  slow    setup  12.552         12.601         0.049
-shift  slow    hold   0.233 (0.254)  0.241          0.008
-shift  fast    setup  17.007         17.019         0.012
-shift  fast    hold   0.048 (0.050)  0.043          0.005
-=====  ======  =====  =============  =============  ===========
+=====  ======  =====  =============  ========  =====
+Mode   Corner  Check  Flow (inside)  Sign-off  Apart
+=====  ======  =====  =============  ========  =====
+func   slow    setup  0.332 (0.520)  0.510     0.178
+func   slow    hold   0.213 (0.257)  0.261     0.048
+func   fast    setup  0.995          1.127     0.132
+func   fast    hold   0.054 (0.054)  0.053     0.001
+shift  slow    setup  12.901         12.957    0.056
+shift  slow    hold   0.211 (0.257)  0.261     0.050
+shift  fast    setup  17.160         17.176    0.016
+shift  fast    hold   0.054 (0.054)  0.053     0.001
+=====  ======  =====  =============  ========  =====
 
 At the partition the flow and sign-off agree within 0.027 ns at every mode,
 corner and check (record *Corner parasitics*). At the top, hold agrees
-within 0.013 ns everywhere. Setup in function mode stays apart:
+within 0.050 ns and within 0.004 ns inside. Setup stays apart:
 
-* Sign-off's worst path at the slow corner is ``u_merge.g_fifo[3]`` to
-  ``u_merge.skid_data[19]`` (+0.511 ns). The router's timer reads the same
-  path at +0.512 ns on sign-off's SPEF and at +0.443 ns on the flow's own
-  extraction, so 0.07 ns come from the extraction (record *Corner
-  parasitics*: about 2% more capacitance on short nets).
-* The flow's worst at both corners is a port path (``hit_c_ready``,
-  ``trip_ready``), whose budget the router's timer reads against the other
-  edge of the reference register's clock than sign-off does (tools notes).
+* The flow's worst in function mode is an output path (``hit_c_ready``),
+  which the router's timer reads low by about the derates' spread over the
+  reference pin's arrival (tools notes). In a scratch copy of the final
+  report, the maximum output delays lowered by that spread at each corner
+  (0.306 ns slow, 0.131 ns fast) gave +0.513 ns slow on sign-off's worst
+  path (``hit_c_data[35]`` to ``u_router.g_partition[2].flag``) and
+  +1.126 ns fast on ``hit_c_data[38]`` to ``hit_c_ready``, within 3 ps of
+  sign-off. That correction is not in the flow: the repair would have to
+  carry it too, which changes the layout, and it was found after the
+  release runs had started.
+* The shift setup at the slow corner is the ``rst_n`` recovery path to
+  ``u_config.readback_word[3]`` under its 20 ns bound, 0.056 ns apart.
 
-Three attempts closed the rest of the gap but not these two: sign-off's
-cut resistances and corner scaling in every estimate and extraction,
-extraction settings (neighbour reach, context depth, older engines), and the
-committed constraints without the flow's own bounds in the final report.
-The target of 0.05 ns stays open for function-mode setup at the top.
-
+Attempts so far: sign-off's cut resistances and corner scaling in every
+estimate and extraction, extraction settings (neighbour reach, context
+depth, older engines), the committed constraints without the flow's own
+bounds in the final report, and the port correction above in a scratch
+report. The target of 0.05 ns stays open for setup at the top.
 
 Open
 ----

@@ -51,6 +51,22 @@ top-route-18         5349c58  GDS, sign-off       +0.361   0        +0.065      
 top-route-19         244023e  GDS, sign-off       +0.298   0        +0.052          --        0    --
 partition-route-6    4941a75  GDS, SIGNOFF PASS   +2.004   0        +0.082          0         0    245,973
 top-route-20         4941a75  GDS, sign-off       +0.511   0        +0.043          3         0    see record
+top-figures-1        9b25505  sign-off, no drc    +0.511   0        +0.043          --        --   224,540
+partition-release-4  9b25505  --release, PASS     +2.004   0        +0.082          0         0    245,973
+top-release-4        9b25505  --release, stopped  --       --       --              --        --   --
+clean-signoff-4      9b25505  make signoff, stop  --       --       --              --        --   --
+top-route-21         2bf8f7e  GDS, sign-off       +0.552   0        -0.052          --        0    --
+top-route-22         2bf8f7e  GDS, sign-off       +0.279   0        +0.057          --        0    --
+top-route-23         2bf8f7e  GDS, sign-off       +0.256   0        +0.045          --        0    --
+top-route-24         fbcb27e  GDS, sign-off       +0.447   0        +0.050          --        0    223,990
+top-figures-2        a7678b2  sign-off, no drc    +0.447   0        +0.050          --        --   223,990
+top-release-5        a7678b2  --release           --       --       --              --        --   --
+top-route-25         a7678b2  GDS, sign-off       +0.484   0        +0.058          --        0    --
+top-route-26         a7678b2  GDS, sign-off       +0.525   0        +0.056          --        0    --
+top-route-27         a16c272  GDS, sign-off       +0.510   0        +0.053          0         0    223,180
+top-figures-3        6526281  sign-off, no drc    +0.510   0        +0.053          --        --   223,180
+top-release-6        6526281  --release           --       --       --              --        --   --
+clean-signoff-6      e23164b  make signoff        --       --       --              --        --   --
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Runs ``top-route-8`` to ``top-route-19`` were made in a working tree at
@@ -58,6 +74,35 @@ or just after the commit named, with the change that the run record
 *Clock trunk on TopMetal2* gives for it; ``partition-route-6`` and
 ``top-route-20`` are the layouts of that record's final row, rebuilt at the
 commit named. Overflow is the global router's total where it was kept.
+
+Runs ``top-figures-1`` to ``top-figures-3`` run every sign-off check of the
+top but drc and faults (``--only``) with ``--record``, which writes the top's
+figures to ``runs/signoff.csv`` for the whole runs that follow. Since
+``top-route-20`` the top holds fewer than 10,000 cells of its own, so
+sign-off runs the kit's extra DRC rules on every whole run of it, and those
+take hours (see *Open* in the record *Clock trunk on TopMetal2*).
+``partition-release-4`` is ``signoff run --release`` on ``partition-route-6``
+and gave SIGNOFF PASS. ``top-release-4`` and ``clean-signoff-4`` were the
+release run and ``make signoff`` from a clean checkout on ``top-route-20``.
+Both were stopped when the pin compare of the hand-off found that
+``top-route-20`` had moved the top's pins from their handed-off places, the
+first after 70 minutes in the extra DRC decks, the second in the top's whole
+run. ``clean-signoff-4`` had rebuilt the partition's DEF bit for bit equal to
+``partition-route-6``.
+
+``top-route-21`` to ``top-route-27`` put the pins back and close the top
+again (record *Clock trunk on TopMetal2*, section *Pins at their handed-off
+places*). Their sign-off figures are ``--only slack,clocks,electrical``
+(with power for 25 to 27). Runs 22, 23, 25 and 26 were made in a scratch
+checkout with the change that the record gives for each, and 24 and 27 were
+rebuilt from the commit named, bit for bit equal to the scratch builds.
+``top-release-5`` is the release run on ``top-route-24``, left running beside
+the runs of ``top-route-27`` to show how long the extra decks take.
+``top-release-6`` is the release run on ``top-route-27``, and
+``clean-signoff-6`` is ``make signoff`` from a clean checkout of the commit
+named, whose only change over ``6526281`` is the flat timing script. A first
+start of ``make signoff`` at ``6526281`` was stopped after three minutes for
+that change.
 
 Records:
 
@@ -140,6 +185,12 @@ supply is fed at the two ends of each TopMetal2 strap only (60 points a net).
 Pass: VDD 1.2842% (15.4 mV at ``g_north[2].u_station.ind_u_valid``, x 3,747.89,
 y 1,126.93 um), VSS 1.2612% (15.1 mV), at 150 mW of the workload's power,
 against 0.94% and 0.11% with every strap held at the supply.
+
+``top-ir-end-fed-2`` and ``top-ir-end-fed-3`` repeat ``make ir-top-end-fed``
+on ``top-route-20`` and ``top-route-27``: VDD 1.401% and 1.282% (15.4 mV at
+``clk_partition0_delay5000``, x 569.26, y 1,126.93 um, on ``top-route-27``),
+VSS 1.249% and 1.266%, against 0.947% and 0.118% on ``top-route-27`` with
+every strap held at the supply (``top-figures-3``).
 
 ``partition-route-6``, ``top-route-6`` and ``top-route-7`` put every corner
 of the flow on sign-off's parasitics (record *Corner parasitics*).

@@ -6,14 +6,15 @@ Sambava-HCM goes into the readout column as one hard block, ``hcm_top``, a
 side. It holds four copies of the hardened partition ``hcm_partition`` and
 runs on one clock, ``clk``, at 117.5 MHz.
 
-Figures come from the layouts of runs ``top-route-5`` and
-``partition-route-5`` (see *Runs*), which run ``clean-signoff-3`` rebuilt bit
-for bit from a clean checkout of release 1.0 (commit ``223ec32``). Each figure
-names its run. Flat timing across both levels was made with ``make
-flat-timing`` in ``clean-signoff-3``. Release 1.1, in progress, moves the
-top's clock trunk onto TopMetal2, keeps the top's signals to TopMetal1 and
-lowers the clock insertion at the top's registers to 2.740 ns slow (README);
-these notes take its figures with its hand-off.
+These notes describe release 1.1 on the layouts of runs ``top-route-27``
+(top) and ``partition-route-6`` (partition), see *Runs*. Each figure names
+the run that made it. Figures of the top's sign-off come from run
+``top-figures-3``, which ran every check but DRC and faults on
+``top-route-27``, and those of the partition's sign-off from its whole run on
+``partition-route-6``, which gave SIGNOFF PASS. Flat timing across both
+levels was made with ``make flat-timing`` on ``top-route-27``. The release
+1.0 figures (layouts ``top-route-5`` and ``partition-route-5``, run
+``clean-signoff-3``) are in these notes as they stood at commit ``e3fa69d``.
 
 
 Outline and placement
@@ -22,7 +23,7 @@ Outline and placement
 The outline is 6,192.2 x 1,238.44 um with its origin (0, 0) at the
 south-west corner. The strip is meant to be placed R0, so that its north
 edge faces the hit finder. The rows of the core run from x = 17.76 to
-6,174.24 um and from y = 18.9 to 1,220.94 um (run ``top-route-5``).
+6,174.24 um and from y = 18.9 to 1,220.94 um (run ``top-route-27``).
 
 The four partitions sit in one row, west to east, all R0. Each is
 1,516.8 x 1,008.44 um, and the pitch is 1,546.56 um.
@@ -30,38 +31,39 @@ The four partitions sit in one row, west to east, all R0. Each is
 =================  ============================  ===========  ==================
 Instance           Origin (x, y), um             Orientation  Run
 =================  ============================  ===========  ==================
-``u_partition0``   17.76, 115.5                  R0           ``top-route-5``
-``u_partition1``   1,564.32, 115.5               R0           ``top-route-5``
-``u_partition2``   3,110.88, 115.5               R0           ``top-route-5``
-``u_partition3``   4,657.44, 115.5               R0           ``top-route-5``
+``u_partition0``   17.76, 115.5                  R0           ``top-route-27``
+``u_partition1``   1,564.32, 115.5               R0           ``top-route-27``
+``u_partition2``   3,110.88, 115.5               R0           ``top-route-27``
+``u_partition3``   4,657.44, 115.5               R0           ``top-route-27``
 =================  ============================  ===========  ==================
 
 The channels between the partitions are 29.76 um wide, the south band is
-96.6 um high and the north band 97.0 um (``make level-figures`` in
-``clean-signoff-3``).
+96.6 um high and the north band 97.0 um (level figures of ``top-route-27``).
 
 
 What the strip blocks
 ---------------------
 
-The strip routes its signals on Metal2 to TopMetal2 and its clock on Metal2
-to Metal5. Metal1 carries the cell rails, and TopMetal1 and TopMetal2 carry
-the supply grid. Inside the partitions, Metal1 to TopMetal1 are blocked over
-the whole partition outline (partition abstract of ``partition-route-5``),
-and only the top's TopMetal2 straps cross them. Every routing layer of the
-kit is therefore in use over the strip, and it offers the parent no channel
-across it.
+The strip routes its signals on Metal2 to TopMetal1 and its clock on Metal2
+to TopMetal2. Metal1 carries the cell rails, and TopMetal1 and TopMetal2
+carry the supply grid. Inside the partitions, Metal1 to TopMetal1 are
+blocked over the whole partition outline (partition abstract of
+``partition-route-6``). Over the partitions the router is kept off
+TopMetal2, which carries only the top's supply straps there, so every wire
+of the top lies in its bands and channels. Every routing layer of the kit is
+therefore in use over the strip, and it offers the parent no channel across
+it.
 
-=============  ==================  ===========================
-Layer          Routed wire, um     Run
-=============  ==================  ===========================
-Metal2         144,408             ``top-route-5``
-Metal3         719,890             ``top-route-5``
-Metal4         141,777             ``top-route-5``
-Metal5         882,487             ``top-route-5``
-TopMetal1      104                 ``top-route-5``
-TopMetal2      10,075              ``top-route-5``
-=============  ==================  ===========================
+=============  ==================  ==============  ===========================
+Layer          Routed wire, um     Clock, um       Run
+=============  ==================  ==============  ===========================
+Metal2         143,089             11,136          ``top-route-27``
+Metal3         779,507             16,115          ``top-route-27``
+Metal4         138,448             25,461          ``top-route-27``
+Metal5         879,609             98,253          ``top-route-27``
+TopMetal1      4,127               4,114           ``top-route-27``
+TopMetal2      8,048               8,048           ``top-route-27``
+=============  ==================  ==============  ===========================
 
 The top's own abstract is written by ``make handoff``. The abstract writer
 blocks every occupied layer over the whole outline, so the parent should plan
@@ -74,20 +76,20 @@ Only the signal pins and the wires that reach them cross this margin.
 =====  =================  ==================  ==================
 Edge   Nearest cell, um   Nearest supply, um  Run
 =====  =================  ==================  ==================
-west   17.76              17.76               ``handoff-1``
-east   17.96              17.96               ``handoff-1``
-south  18.90              18.27               ``handoff-1``
-north  17.50              16.87               ``handoff-1``
+west   17.76              17.76               ``top-route-27``
+east   17.96              17.96               ``top-route-27``
+south  18.90              18.27               ``top-route-27``
+north  17.50              16.87               ``top-route-27``
 =====  =================  ==================  ==================
 
 The cells nearest the west and east edges are the outer partitions, and the
-supply shapes there are the ends of the TopMetal2 straps; on the south and
-north edges they are the pin buffers and the TopMetal1 rails. ``make
-handoff`` measures these margins on the final database
-(``edges/hcm_top_edges.csv``; the partition's own in
-``edges/hcm_partition_edges.csv``). Run ``handoff-1`` read the layout of
-``top-route-5``; the figures equal those of ``top-route-3``, which an earlier
-issue of this table gave.
+supply shapes there are the ends of the TopMetal2 straps. On the north and
+south edges the nearest cells are pin buffers, and the supply shapes are the
+ends of the upright TopMetal1 straps. ``make handoff`` measures these margins
+on the final database (``edges/hcm_top_edges.csv``, the partition's own in
+``edges/hcm_partition_edges.csv``). The figures above come from its margin
+step on the final database of ``top-route-27`` and equal those that run
+``handoff-1`` read from ``top-route-5``.
 
 The strip needs no placement halo of its own, because the margin above is
 inside its outline. The parent must leave routing room for its buses outside
@@ -106,12 +108,16 @@ in the committed files:
 
 * ``pins/hcm_top_north.csv``, the north edge (hit finder);
 * ``pins/hcm_top_south.csv``, the south edge (packer);
+* ``pins/hcm_top_west.csv``, the west edge (clock, reset and scan);
 * ``pins/hcm_partition.csv``, the partition's own pins, the same for all four
   copies.
 
 Each file states in its first line the database that it was written from.
 ``make handoff`` writes them again from the final databases and stops if any
 differs from the committed copy (``make pin-orders`` does the compare alone).
+The top's pins keep the positions handed off with release 1.0, and the four
+files equal the orders of ``top-route-27`` and ``partition-route-6``. The
+spans and positions below are read from the committed files.
 
 The north and south pins lie in the middle third of the strip. The U and V
 pins interleave over the whole third, and within a bus the bits follow the
@@ -120,17 +126,17 @@ from the files. The only fixed group is the ``hit_c_ready`` feedthrough:
 ``hit_c_valid``, ``hit_c_data[35]`` to ``hit_c_data[39]`` and ``hit_c_ready``
 sit side by side in that order, west to east, at 3,039.84 to 3,045.60 um.
 
-===============================  =====  ====  ======================  ======  ===============
+===============================  =====  ====  ======================  ======  ================
 Bus (valid, data and ready)      Edge   Pins  Span, um                Layer   Run
-===============================  =====  ====  ======================  ======  ===============
-U hits, ``hit_u_*``              north  42    2,551.20 to 4,127.52    Metal2  ``top-route-5``
-V hits, ``hit_v_*``              north  42    2,064.48 to 4,122.72    Metal2  ``top-route-5``
-collection hits, ``hit_c_*``     north  42    2,948.64 to 3,296.16    Metal2  ``top-route-5``
-results, ``trip_*``              south  66    2,064.48 to 2,928.48    Metal2  ``top-route-5``
-===============================  =====  ====  ======================  ======  ===============
+===============================  =====  ====  ======================  ======  ================
+U hits, ``hit_u_*``              north  42    2,551.20 to 4,127.52    Metal2  ``top-route-27``
+V hits, ``hit_v_*``              north  42    2,064.48 to 4,122.72    Metal2  ``top-route-27``
+collection hits, ``hit_c_*``     north  42    2,948.64 to 3,296.16    Metal2  ``top-route-27``
+results, ``trip_*``              south  66    2,064.48 to 2,928.48    Metal2  ``top-route-27``
+===============================  =====  ====  ======================  ======  ================
 
 The west edge carries the clock, reset and scan pins beside the north band,
-all on Metal3 (run ``top-route-5``).
+all on Metal3 (run ``top-route-27``).
 
 ===================  =========  ===========================
 Pin                  Dir        Position from south, um
@@ -146,7 +152,7 @@ Pin                  Dir        Position from south, um
 The partition's 195 pins sit in the centre gaps of its north edge (129 pins,
 x = 727.68 to 789.12 um) and south edge (66 pins, 743.04 to 774.24 um),
 alternating between Metal2 and Metal4 on a 0.48 um pitch (run
-``partition-route-5``).
+``partition-route-6``).
 
 
 External delays
@@ -155,9 +161,9 @@ External delays
 Each neighbour must meet the delays below outside the strip. They count from
 the strip's reference clock arrival (see Clock), and every minimum delay is
 0 ns. We closed the strip with an ``sg13g2_buf_4`` driving each input and
-15 fF on each output. Most outputs are driven by an ``sg13g2_buf_1`` (run
-``top-route-5``), so a long wire on the parent's side needs a buffer near the
-pin.
+15 fF on each output. Most outputs are driven by an ``sg13g2_buf_1``, among
+them every ``trip_*`` output (run ``top-route-27``), so a long wire on the
+parent's side needs a buffer near the pin.
 
 ===================================  =====  ==========  ===========================  =========
 Ports                                Edge   Neighbour   Outside the strip            Mode
@@ -178,47 +184,75 @@ about 1.46 ns inside it (*Sambava-HCM plan*, section "Latency and
 throughput"). Every other output comes from a register.
 
 ``trip_ready`` goes only to the output register and the skid register behind
-it (*Sambava-HCM interface*, section "Result stream"). Its worst path reads
-+0.489 ns at the slow corner in sign-off of ``top-route-5``, and the
-``hit_c_ready`` feedthrough +0.493 ns.
+it (*Sambava-HCM interface*, section "Result stream"). Its worst path, into
+``u_merge.trip_data[19]``, reads +0.663 ns at the slow corner in sign-off of
+``top-figures-3``, and the ``hit_c_ready`` feedthrough from
+``hit_c_data[35]`` reads +0.645 ns.
 
 
 Clock
 -----
 
-``clk`` enters on the west edge and drives one ``sg13g2_buf_16``, the first
-repeater of a trunk along the north band. The trunk taps the four partition
-clock pins from the north band, and the tree of the top balances its own
-registers against the partitions' insertion.
+``clk`` enters on the west edge and drives the root of a trunk along the
+north band. The trunk is a balanced binary tree with one ``sg13g2_buf_16``
+per level. The root repeater sits at the west end of the band, the centre
+repeater at x of about 3,087 um, the quarter repeaters at about 1,540 and
+4,633 um, and a tap repeater above each partition clock pin, at about 767,
+2,314, 3,860 and 5,407 um. Each tap drives two more ``sg13g2_buf_16``, one
+for the partition clock pin alone and one for the tree of the top's
+registers nearest that tap. Two ``sg13g2_buf_4`` delay stages follow the
+partition buffer at every tap, and four and one follow the register buffers
+at the taps above ``u_partition0`` and ``u_partition1``, to balance the
+partitions against the top's registers. The clock thus reaches every
+partition pin through five repeaters and two delay stages, against sixteen
+repeaters on the release 1.0 trunk, which had one every 400 um. The 136
+registers of the merge output stage hang together from the tap above
+``u_partition1`` (run ``top-route-27``).
+
+The trunk nets are meant to run on TopMetal2 in the 16 um gaps between the
+supply straps of the north band and drop to their repeaters on TopMetal1,
+but the router does not keep every run there. The net from the root to the
+centre has 2.19 mm of its 3.41 mm of wire on TopMetal2, 0.93 mm on TopMetal1
+and 0.29 mm on Metal5. The net from the centre to the quarter repeaters has
+2.47 mm of its 3.27 mm on TopMetal2. Below the quarter repeaters, the east
+net keeps 1.55 mm of its 1.57 mm on TopMetal2, while the west net lies on
+Metal5 (1.56 mm of its 1.59 mm). Every wire of the trunk lies in the north
+band (run ``top-route-27``). The slew at the partition clock pins is 0.105
+to 0.113 ns at the slow corner and 0.043 to 0.046 ns at the fast corner,
+where the last delay stage drives each pin (``make flat-timing`` on
+``top-route-27``).
 
 The insertion delay below is the arrival at the registers, counted from the
 ``clk`` pin, from flat timing over both levels with the sign-off parasitics
-(``make flat-timing`` in ``clean-signoff-3``). Function and shift give the
+(``make flat-timing`` on ``top-route-27``). Function and shift give the
 same figures. Flat timing does not run the typical corner, so its row holds
-only the sign-off mean. The mean is that of the top's own registers, and
-earliest, latest and spread cover every register of both levels.
+only the mean from sign-off's clock report of ``top-figures-3``. The mean is
+that of the top's 2,469 registers, and earliest, latest and spread cover
+every register of both levels.
 
 =======  ================  ==================  ================  ===================
 Corner   Earliest, ns      Mean, top, ns       Latest, ns        Spread, ns
 =======  ================  ==================  ================  ===================
-slow     3.623             3.937               4.454             0.831
-typical  not written       2.551 (sign-off)    not written       not written
-fast     1.626             1.783               2.011             0.384
+slow     2.816             2.965               3.186             0.369
+typical  not written       1.882 (sign-off)    not written       not written
+fast     1.191             1.278               1.355             0.164
 =======  ================  ==================  ================  ===================
 
 The external delays count from the mean clock arrival at the top's own
-registers, which sign-off of ``top-route-5`` puts at 3.937 ns slow, 2.551 ns
-typical and 1.783 ns fast. The parent must clock the port registers of the
-hit finder and the packer at this latency after the ``clk`` pin. The top's
-port registers lie within 0.313 ns of the mean in both modes, against the
-0.5 ns (function) and 1.2 ns (shift) that sign-off allows (sign-off of
-``top-route-5``, slow corner).
+registers, which sign-off's clock report of ``top-figures-3`` puts at
+2.964 ns slow, 1.882 ns typical and 1.278 ns fast, within 2 ps of flat
+timing. The parent must clock the port registers of the hit finder and the
+packer at this latency after the ``clk`` pin. The top's port registers lie
+within 0.130 ns of the mean in both modes, against the 0.5 ns (function) and
+1.2 ns (shift) that sign-off allows (sign-off of ``top-figures-3``, slow
+corner).
 
-Inside the strip the top's own registers spread 0.831 ns slow and 0.384 ns
-fast, each partition 0.158 and 0.091 ns, and the partition means lie from
-3.768 to 4.004 ns slow and from 1.687 to 1.766 ns fast (``make flat-timing``
-in ``clean-signoff-3``). The SRAM clock pins lead the registers by design and
-are not counted.
+Inside the strip the top's own registers hold both the earliest and the
+latest arrival, so they spread 0.369 ns slow and 0.164 ns fast. Each
+partition spreads 0.161 and 0.064 ns, and the partition means lie from
+2.963 to 3.012 ns slow and from 1.270 to 1.300 ns fast (``make
+flat-timing`` on ``top-route-27``). The SRAM clock pins lead the partition's
+registers by design (1.038 ns slow, 0.423 ns fast) and are not counted.
 
 
 Reset
@@ -257,10 +291,12 @@ Chain  Top segment   Each partition       Total
 3      617           605                  3,037
 =====  ============  ===================  ==========
 
-The top's segments are counted by the top's placement check and the
-partition chains by the floorplan check of the partition's placement, and
-the scan shift simulation shifts through all four chains of the placed
-netlists (all in ``clean-signoff-3``).
+The top's segments are counted by the top's placement check on
+``top-route-27`` and the partition chains by the floorplan check of the
+partition's placement on ``partition-route-6``.
+
+The scan shift simulation (``make scan-shift``) shifts through all four
+chains of the placed netlists of ``top-route-27`` and ``partition-route-6``.
 
 The 20 SRAMs are not scanned and have no test access from the strip's pins.
 Their BIST inputs are tied off in the RTL as follows.
@@ -294,7 +330,7 @@ VDD    TopMetal2    4.0        40.0          46.9 to 1,206.9         30     17.7
 =====  ===========  =========  ============  ======================  =====  ======================
 
 The nets alternate every 20 um, VSS southmost and VDD northmost (final DEF of
-``top-route-5``). No metal lies above TopMetal2, so the parent joins the
+``top-route-27``). No metal lies above TopMetal2, so the parent joins the
 straps at their west and east ends.
 
 The static IR drop limit is 3% per rail, shared as 1.5% in each level.
@@ -302,41 +338,44 @@ The static IR drop limit is 3% per rail, shared as 1.5% in each level.
 ============  ==========  ==========  =========  ======================
 Level         VDD         VSS         Limit      Run
 ============  ==========  ==========  =========  ======================
-partition     0.17%       0.15%       1.5%       ``partition-route-5``
-top           0.94%       0.11%       1.5%       ``top-route-5``
-both          1.11%       0.26%       3%         sum of the two
+partition     0.20%       0.16%       1.5%       ``partition-route-6``
+top           0.95%       0.12%       1.5%       ``top-figures-3``
+both          1.15%       0.28%       3%         sum of the two
 ============  ==========  ==========  =========  ======================
 
 Both analyses take their activity from sign-off's own run of the sustained
 workload bench (``test=workload``, seed 1, two lanes, 12,104 cycles at
-8.51 ns). With that activity the strip draws 149.6 mW at the typical
-corner, of which each partition takes 32.29 mW (runs ``top-route-5`` and
-``partition-route-5``).
+8.51 ns). With that activity the strip draws 150.30 mW at the typical
+corner, of which each partition takes 32.47 mW and the top's own logic
+20.41 mW (runs ``top-figures-3`` and ``partition-route-6``).
 
 The top's analysis above holds every TopMetal2 strap at the supply over its
 whole length. ``make ir-top-end-fed`` repeats it with the supply fed only at
 the two ends of each strap (a 4 x 4 um point 1 um inside each end, 60 points
-a net), as a parent that joins the straps at the west and east edges does:
+a net), as a parent that joins the straps at the west and east edges does.
+Its run on ``top-route-27`` is ``top-ir-end-fed-3``:
 
-============  ==========  ==========  =========  ======================
+============  ==========  ==========  =========  ==========================
 Level         VDD         VSS         Limit      Run
-============  ==========  ==========  =========  ======================
-top           1.28%       1.26%       1.5%       ``top-ir-end-fed-1``
-both          1.45%       1.41%       3%         with ``partition-route-5``
-============  ==========  ==========  =========  ======================
+============  ==========  ==========  =========  ==========================
+top           1.28%       1.27%       1.5%       ``top-ir-end-fed-3``
+both          1.48%       1.43%       3%         with ``partition-route-6``
+============  ==========  ==========  =========  ==========================
 
-The worst points lie near the middle of the strip and its north band
-(VDD 15.4 mV at x 3,747.9 um, y 1,126.9 um). The parent's own drop up to the
-strap ends comes on top of these figures and must stay within what is left
-of the 3% per rail (1.55 points on VDD, 1.59 on VSS).
+The worst VDD point lies in the north band above ``u_partition0`` (15.4 mV
+at ``clk_partition0_delay5000``, x 569.26 um, y 1,126.93 um), and VSS drops
+15.2 mV at worst. The parent's own drop up to the strap ends comes on top of
+these figures and must stay within what is left of the 3% per rail
+(1.52 points on VDD, 1.57 on VSS).
 
 
 Antennas
 --------
 
-Sign-off's antenna check passes at both levels (runs ``top-route-5`` and
-``partition-route-5``), and the kit's antenna deck, unchanged, finds no marker on the
-merged top GDS (``make antenna-top``).
+Sign-off's antenna check passes at both levels (runs ``top-figures-3`` and
+``partition-route-6``), and the kit's antenna deck, unchanged, finds no
+marker in its 31 rules on the merged GDS of ``top-route-27`` (``make
+antenna-top``).
 
 Each partition input pin has an ``sg13g2_antennanp`` beside it inside the
 partition, and the partition abstract carries the antenna data of every pin
@@ -346,10 +385,10 @@ Sign-off's check counts the gate and diffusion areas but not the
 partition's own metal on a pin net, so that part is checked by the kit's
 deck on the merged GDS instead (``signoff/pending``, row ``antenna-top``).
 
-The strip's own pins have no diode of their own. The parent's router must therefore run
-its own antenna repair on every net that ends at a strip input, counting the
-gate area behind the pin from the top's abstract. Long parent wires into an
-input pin need a diode or a layer change on the parent's side.
+The strip's own pins have no diode of their own. The parent's router must
+therefore run its own antenna repair on every net that ends at a strip input,
+counting the gate area behind the pin from the top's abstract. Long parent
+wires into an input pin need a diode or a layer change on the parent's side.
 
 
 Hand-off views
@@ -357,8 +396,9 @@ Hand-off views
 
 ``make handoff`` runs after ``make signoff`` and writes the views below into
 ``build/handoff``, with ``manifest.txt`` holding the SHA-256 of every file and
-``source.txt`` the commit and the sign-off verdict of each level. For release
-1.0 every view comes from the layouts of ``top-route-5`` and
+``source.txt`` the commit and the sign-off verdict of each level. The
+hand-off of release 1.1 has not been made yet. For release 1.0 every view
+comes from the layouts of ``top-route-5`` and
 ``partition-route-5`` as rebuilt by ``clean-signoff-3`` at commit
 ``223ec32``. Run ``handoff-1`` is ``make handoff`` in that same checkout,
 brought forward to commit ``30252a2``, which changes only documents, the
@@ -396,7 +436,8 @@ run records.
        sign-off's resolved copy of each level, mode and corner
      - the commit, and sign-off's timing runs
    * - ``pins``
-     - ``hcm_top_north.csv``, ``hcm_top_south.csv``, ``hcm_partition.csv``
+     - ``hcm_top_north.csv``, ``hcm_top_south.csv``, ``hcm_top_west.csv``,
+       ``hcm_partition.csv``
      - ``make handoff``, compared with ``pins/``
    * - ``edges``
      - ``hcm_top_edges.csv`` and ``hcm_partition_edges.csv``, the margin from
@@ -413,19 +454,39 @@ Open
 ----
 
 * Sign-off's antenna check does not count the partition's own metal on a
-  pin net (``signoff/pending``, row ``antenna-top``; tried again with
-  sign-off 1.6d, unchanged). The kit's antenna deck on the merged GDS stands
-  in and finds no marker.
-* With the kit's extra rules on, sign-off checks the top on a copy of the GDS
-  in which the partitions keep only part of their shapes, and rule M3.d marks
-  one cut Metal3 landing at ``u_partition1/res_data[60]``
-  (``signoff/pending``, row ``drc-extra-top``). In the merged GDS handed off
-  the landing is 0.1449 um2 against 0.144 at all four copies
-  (``make metal-area-top``). The kit's own runner on the merged GDS passed
-  its main rules, apart from 1,024 off-grid pin markers inside the kit's
-  512x64 SRAM, and its extra rules did not end within four hours.
-* Three mutant survivors remain (record *Mutant survivors*). None changes
-  what the strip does at its pins in function mode.
+  pin net (``signoff/pending``, row ``antenna-top``). Tried again with
+  sign-off 1.6d (run ``antenna-retry-1``), the check still ignores that
+  metal. The kit's antenna deck, unchanged, on the merged top GDS stands in
+  and finds no marker (``make antenna-top``).
+* Sign-off counts only the top's own cells, 8,966 on ``top-route-27``. That
+  is below 10,000, so it runs the kit's extra DRC rules on every whole run of
+  the top, which release 1.0 at 10,334 cells left out (``signoff/pending``,
+  row ``drc-extra-top``). It checks the top on its own copy of the GDS, in
+  which the partitions keep only part of their shapes. In the whole run of
+  ``top-route-20`` the main rules M2.a and M2.b marked a 5 nm Metal2 patch
+  of the partition's router at each partition copy, which the copy keeps
+  without the Via2 metal that the patch fills against (rows
+  ``hcm_top:drc:rule/M2.a`` and ``hcm_top:drc:rule/M2.b``). In the merged GDS
+  the patch and the via metal form one plain shape, and ``make
+  metal-rule-top`` finds no width or space marker at the four copies of
+  ``top-route-27``. In release 1.0 the same cut made rule M3.d mark the
+  Metal3 landing at ``u_partition1/res_data[60]``. In the merged GDS of
+  ``top-route-27`` that landing measures 0.1449 um2 against 0.144 at all four
+  copies (``make metal-area-top``). Sign-off's DRC has not been run on
+  ``top-route-27`` (run ``top-figures-3`` leaves it out), and the whole run
+  of ``top-route-20`` was stopped after 3 h 20 min with two of the six extra
+  decks unfinished, so the top's DRC is not decided.
+* Three mutant survivors remain, two at the top (sign-off of
+  ``top-figures-3``) and one at the partition (``partition-route-6``), see
+  record *Mutant survivors*. None changes what the strip does at its pins in
+  function mode.
+* The flow's final report reads setup at the top 0.18 ns apart from
+  sign-off at the slow corner (+0.332 against +0.510 ns) and 0.13 ns at the
+  fast corner (+0.995 against +1.127 ns), against a target of 0.05 ns. The
+  flow's worst is an output path, which the router's timer reads low by
+  about the derates' spread over the reference pin's arrival (record *Clock
+  trunk on TopMetal2*, section "Flow against sign-off"). The figures in
+  these notes are sign-off's.
 * The parent's own drop up to the ends of the TopMetal2 straps is not known
-  here; with the straps fed only at their ends the strip uses 1.45% of the
-  3% on VDD (see Power).
+  here. With the straps fed only at their ends the strip uses 1.48% of the
+  3% on VDD (``top-ir-end-fed-3``, see Power).

@@ -307,3 +307,13 @@ Open
 * ``make signoff`` from a clean checkout, ``signoff run --release`` and
   ``make handoff`` were not run on these layouts.
 * The flow still does not time the typical corner.
+* On ``top-route-27`` the router put the trunk's west net below the quarter
+  repeater (``clk_trunk_quarter0_1_output``) on Metal5 (1,556 of its
+  1,593 um), although the flow gives the four trunk nets a TopMetal1 to
+  TopMetal2 range, and the log reports the range on all four. The east net
+  keeps 1,546 of 1,572 um on TopMetal2, and on ``top-route-20`` all four ran
+  on TopMetal2. The cause is not found. Timing, sign-off's routing check and
+  the trunk's band check pass, and the release runs had started
+  on this layout, so it was left as it is. The trunk check of
+  ``make picture-top`` reads only TopMetal1 and TopMetal2, so it does not
+  see this.

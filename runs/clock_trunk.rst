@@ -310,7 +310,9 @@ Open
 * On ``top-route-27`` the router put the trunk's west net below the quarter
   repeater (``clk_trunk_quarter0_1_output``) on Metal5 (1,556 of its
   1,593 um), although the flow gives the four trunk nets a TopMetal1 to
-  TopMetal2 range, and the log reports the range on all four. The east net
+  TopMetal2 range, and the global-route log reports the range on all four.
+  The detailed router's log reports that three trunk nets (the root net
+  among them) miss their layer range. The east net
   keeps 1,546 of 1,572 um on TopMetal2, and on ``top-route-20`` all four ran
   on TopMetal2. The cause is not found. Timing, sign-off's routing check and
   the trunk's band check pass, and the release runs had started

@@ -67,7 +67,11 @@ Open for release 1.1:
   output paths low by the derates' spread over the reference pin's
   arrival. Moving the output delays by that spread brought a scratch report
   within 3 ps of sign-off, but the repair would have to carry it too, which
-  changes the layout (four attempts in the run record).
+  changes the layout (four attempts in the run record);
+- on `top-route-27` the trunk's west quarter net runs on Metal5 for 1.56 of
+  its 1.59 mm instead of TopMetal2, although the flow gives the trunk nets
+  a TopMetal1 to TopMetal2 range (cause not found; timing and sign-off's
+  routing check pass).
 
 ## Release 1.0
 

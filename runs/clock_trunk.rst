@@ -311,10 +311,12 @@ Open
   repeater (``clk_trunk_quarter0_1_output``) on Metal5 (1,556 of its
   1,593 um), although the flow gives the four trunk nets a TopMetal1 to
   TopMetal2 range, and the global-route log reports the range on all four.
-  The detailed router's log reports that three trunk nets (the root net
-  among them) miss their layer range. The east net
+  The global router's guides of all four trunk nets lie on Metal5, and the
+  detailed router moved three of them up to TopMetal2 but kept the west
+  quarter net on its guides; its log reports that three trunk nets (the
+  root net among them) miss their layer range (tools notes). The east net
   keeps 1,546 of 1,572 um on TopMetal2, and on ``top-route-20`` all four ran
-  on TopMetal2. The cause is not found. Timing, sign-off's routing check and
+  on TopMetal2. Why the guides ignore the range is not found. Timing, sign-off's routing check and
   the trunk's band check pass, and the release runs had started
   on this layout, so it was left as it is. The trunk check of
   ``make picture-top`` reads only TopMetal1 and TopMetal2, so it does not

@@ -310,14 +310,12 @@ Open
 * On ``top-route-27`` the router put the trunk's west net below the quarter
   repeater (``clk_trunk_quarter0_1_output``) on Metal5 (1,556 of its
   1,593 um), although the flow gives the four trunk nets a TopMetal1 to
-  TopMetal2 range, and the global-route log reports the range on all four.
-  The global router's guides of all four trunk nets lie on Metal5, and the
-  detailed router moved three of them up to TopMetal2 but kept the west
-  quarter net on its guides; its log reports that three trunk nets (the
-  root net among them) miss their layer range (tools notes). The east net
-  keeps 1,546 of 1,572 um on TopMetal2, and on ``top-route-20`` all four ran
-  on TopMetal2. Why the guides ignore the range is not found. Timing, sign-off's routing check and
-  the trunk's band check pass, and the release runs had started
-  on this layout, so it was left as it is. The trunk check of
-  ``make picture-top`` reads only TopMetal1 and TopMetal2, so it does not
-  see this.
+  TopMetal2 range and the global-route log reports the range on all four.
+  The global router's guides of all four lie on Metal5. The detailed router
+  routed most of the other three on TopMetal2 (the east quarter net 1,546 of
+  1,572 um) but kept the west quarter net on its guides, and its log reports
+  three trunk nets short of their range (tools notes). Why the guides ignore
+  the range is not found. Timing, sign-off's routing check and the trunk's
+  band check pass, and the release runs had started on this layout, so it
+  was left as it is. The band check of ``make picture-top`` reads only
+  TopMetal1 and TopMetal2, so it does not see this.

@@ -39,6 +39,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(TOP_SCRIPTS)/top_trunk_rule.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/top_route_repair.tcl
 
 # FILL AND GDS

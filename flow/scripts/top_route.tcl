@@ -14,6 +14,21 @@ if {![grt::have_routes]} {
   source $::env(TOP_TRUNK_ROUTING)
   source $::env(TOP_HOLD_REPAIR)
 
+  # TRUNK RULE
+  # The global router cannot fit the trunk's rule into the gaps between the
+  # TopMetal2 straps and gave every trunk net Metal5 guides, so the rule is
+  # taken off for global routing and put back before the detailed routes
+  # (top_trunk_rule.tcl).
+  set trunk_names {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      lappend trunk_names [$net getName]
+      $net setNonDefaultRule NULL
+    }
+  }
+  odb::dbStringProperty_create $block trunk_nets [join $trunk_names]
+
   # PARTITION COVER
   # TopMetal2 over a partition carries the supply straps alone, so that no
   # top signal or trunk run lies over a partition that its own sign-off never

@@ -99,6 +99,8 @@ proc path_detail {start end} {
 
 # Parting cell of the launch and capture clock paths, by the tree's own names
 proc parting_class {pin} {
+  # A path from a register back to itself parts at its own clock pin
+  if {[string match */CLK $pin]} { return register }
   set cell [lindex [split $pin /] 0]
   foreach {pattern kind} {
     {^clk$} port

@@ -154,6 +154,7 @@ top-route-24    output minimum delays raised too              +0.447    +0.050  
 top-route-25    register trees without 16x cells              +0.484    +0.058    302      20.58
 top-route-26    leaf clusters at most 60 um across            +0.525    +0.056    337      20.92
 top-route-27    port delays moved on the global routes        +0.510    +0.053    224      20.41
+top-route-28    trunk rule off for global routing             +0.449    +0.052    250      20.35
 ==============  ============================================  ========  ========  =======  =========
 
 * ``top-route-22`` fixed hold, but setup fell to +0.279 ns on
@@ -182,66 +183,72 @@ top-route-27    port delays moved on the global routes        +0.510    +0.053  
   padded the inputs on placement estimates before the global routes padded
   them again. On the global routes the spread is 0.166 ns. The hold buffers
   fell from 302 to 224 (0.071 mW), and the top's own power to 20.41 mW.
+* On ``top-route-27`` the trunk's west quarter net ran on Metal5 (1,556 of
+  its 1,593 um). The global router's guides of all four trunk nets lay on
+  Metal5 despite their TopMetal1 to TopMetal2 range, and without the
+  ``clock_trunk`` rule they lie on TopMetal2: the router cannot fit the rule
+  (2 um wide, 5 um apart) between the TopMetal2 straps. ``top-route-28``
+  takes the rule off for global routing and puts it back before the
+  detailed routes. The root net now has 2,752 of its 3,295 um on TopMetal2
+  (2,187 um before) and the west quarter net 1,196 um (TopMetal1 462 um,
+  Metal5 106 um), and the top's own power fell to 20.35 mW.
 
 
 Release 1.1 layout
 ------------------
 
-``partition-route-6`` and ``top-route-27`` are rebuilt from the committed
+``partition-route-6`` and ``top-route-28`` are rebuilt from the committed
 flow. The partition's whole sign-off run gives SIGNOFF PASS (figures
 recorded in ``runs/signoff.csv``). On the top, every check of sign-off but
-drc and faults passes (``top-figures-3``); its whole runs are described
+drc and faults passes (``top-figures-4``); its whole runs are described
 under *Open* below. Flat timing uses the sign-off parasitics of both levels,
 and ``top-route-20`` is the layout before the pins went back.
 
 ==============================================  ===========  ============  ============  =================
-Figure                                          Release 1.0  top-route-20  top-route-27  Target
+Figure                                          Release 1.0  top-route-20  top-route-28  Target
 ==============================================  ===========  ============  ============  =================
-Hold buffers at the top (make clock-breakdown)  1,169        237           224           at most 1,000
-Mean clock insertion, top registers, slow       3.937 ns     2.740 ns      2.964 ns      at most 3.0 ns
-Mean clock insertion, top registers, fast       1.783 ns     1.204 ns      1.278 ns      --
+Hold buffers at the top (make clock-breakdown)  1,169        237           250           at most 1,000
+Mean clock insertion, top registers, slow       3.937 ns     2.740 ns      2.918 ns      at most 3.0 ns
+Mean clock insertion, top registers, fast       1.783 ns     1.204 ns      1.243 ns      --
 Least hold share at a partition pin (flat)      0.009 ns     0.051 ns      0.057 ns      at least 0.030 ns
-Top setup at sign-off, slow                     +0.489 ns    +0.511 ns     +0.510 ns     at least +0.30 ns
-Top hold at sign-off, fast                      +0.038 ns    +0.043 ns     +0.053 ns     positive
-Top's own power at sign-off                     20.44 mW     20.30 mW      20.41 mW      at most 20.4 mW
-Register clock spread, both levels, slow        0.831 ns     0.701 ns      0.369 ns      --
-Register clock spread, both levels, fast        0.384 ns     0.297 ns      0.164 ns      --
-Top's placed cells (less fill and partitions)   10,334       8,940         8,966         --
-Flat timing, worst setup slow                   +0.107 ns    +0.342 ns     +0.347 ns     positive
-Flat timing, worst hold fast                    +0.037 ns    +0.019 ns     +0.053 ns     positive
+Top setup at sign-off, slow                     +0.489 ns    +0.511 ns     +0.449 ns     at least +0.30 ns
+Top hold at sign-off, fast                      +0.038 ns    +0.043 ns     +0.052 ns     positive
+Top's own power at sign-off                     20.44 mW     20.30 mW      20.35 mW      at most 20.4 mW
+Register clock spread, both levels, slow        0.831 ns     0.701 ns      0.363 ns      --
+Register clock spread, both levels, fast        0.384 ns     0.297 ns      0.231 ns      --
+Top's placed cells (less fill and partitions)   10,334       8,940         8,914         --
+Flat timing, worst setup slow                   +0.107 ns    +0.342 ns     +0.393 ns     positive
+Flat timing, worst hold fast                    +0.037 ns    +0.019 ns     +0.052 ns     positive
 ==============================================  ===========  ============  ============  =================
 
 The top's own power is sign-off's per-instance power of the top
 (``power/instances.tsv``) less the partitions, which sign-off counts at the
-32.47 mW of the partition's own run (32.29 mW in release 1.0). On
-``top-route-27`` it is 20.413 mW, below release 1.0's 20.44 mW and equal to
-the target's 20.4 mW at its one decimal, but 0.013 mW above 20.40. The
-register trees without 16x cells are slower, so the tap balance delays the
-partition clock pins to meet them: insertion rose by 0.22 ns at the slow
-corner against ``top-route-20``, and the spread over both levels halved.
-The hold buffers by group, fast corner:
+32.47 mW of the partition's own run (32.29 mW in release 1.0): 150.24 mW
+less 129.89 mW on ``top-route-28``. The register trees without 16x cells
+are slower, so the tap balance delays the partition clock pins to meet
+them: insertion rose by 0.18 ns at the slow corner against
+``top-route-20``, and the spread over both levels halved. The hold buffers
+by group, fast corner:
 
 ======================  =======  ==========  ================
 Group                   Buffers  Worst hold  Clocks part at
                                  ns
 ======================  =======  ==========  ================
-within the north band   98       0.155       trunk (west)
-scan hops               74       0.079       local tree
-stations to merge       51       0.130       trunk (quarter)
-other                   1        0.241       --
+scan hops               97       0.070       local tree
+within the north band   85       0.092       trunk (west)
+stations to merge       64       0.129       trunk (quarter)
+partitions to stations  3        0.205       trunk (tap)
+other                   1        0.308       --
 ======================  =======  ==========  ================
 
 The trunk reaches the partition clock pins through five repeaters and the
-tap balance's delay stage: the pin slew is 0.105 to 0.113 ns slow and 0.043
-to 0.046 ns fast, the SRAM clock pins inside keep 0.042 and 0.020 ns, and
-the SRAM lead over the partition's registers is 1.038 and 0.423 ns
-(``make flat-timing``). On ``top-route-20`` the run from the port to the
-centre kept 1.74 mm of its 3.07 mm on TopMetal2 in the band's gaps and
-jogged on TopMetal1 (1.37 mm) and Metal5 (0.42 mm) for the rest, which gave
-its repeater 0.48 pF and 0.19 ns of slew at the slow corner. A length bound
-on the trunk nets and a TopMetal2 adjustment of zero (two runs in a scratch
-tree) left that routing unchanged. Every trunk shape lies in the north
-band (``make picture-top``).
+tap balance's delay stages: the pin slew is up to 0.109 ns slow and
+0.044 ns fast, the SRAM clock pins inside keep 0.042 and 0.020 ns, and the
+SRAM lead over the partition's registers is 1.038 and 0.423 ns
+(``make flat-timing``). The four trunk nets run mostly on TopMetal2 in the
+band's gaps, with drops on TopMetal1 and short runs on Metal5 (root net
+2,752 of 3,295 um on TopMetal2). Every trunk shape on TopMetal1 and
+TopMetal2 lies in the north band (``make picture-top``).
 
 Flow against sign-off
 ---------------------
@@ -250,43 +257,43 @@ The flow's final report reads each corner on its own extraction and the
 committed constraints (the flow's own bounds on the partition inputs taken
 out, and the port delays of the repair put back). *Inside* leaves out paths
 from input ports and to output ports. Setup includes recovery checks on
-both sides. Figures of ``top-route-27`` and ``top-figures-3``:
+both sides. Figures of ``top-route-28`` and ``top-figures-4``:
 
 =====  ======  =====  =============  ========  =====
 Mode   Corner  Check  Flow (inside)  Sign-off  Apart
 =====  ======  =====  =============  ========  =====
-func   slow    setup  0.332 (0.520)  0.510     0.178
-func   slow    hold   0.213 (0.257)  0.261     0.048
-func   fast    setup  0.995          1.127     0.132
-func   fast    hold   0.054 (0.054)  0.053     0.001
-shift  slow    setup  12.901         12.957    0.056
-shift  slow    hold   0.211 (0.257)  0.261     0.050
-shift  fast    setup  17.160         17.176    0.016
-shift  fast    hold   0.054 (0.054)  0.053     0.001
+func   slow    setup  0.380 (0.547)  0.449     0.069
+func   slow    hold   0.232 (0.256)  0.260     0.028
+func   fast    setup  1.009          1.135     0.126
+func   fast    hold   0.053 (0.053)  0.052     0.001
+shift  slow    setup  13.570         13.618    0.048
+shift  slow    hold   0.226 (0.256)  0.260     0.034
+shift  fast    setup  17.392         17.406    0.014
+shift  fast    hold   0.032 (0.053)  0.052     0.020
 =====  ======  =====  =============  ========  =====
 
 At the partition the flow and sign-off agree within 0.027 ns at every mode,
 corner and check (record *Corner parasitics*). At the top, hold agrees
-within 0.050 ns and within 0.004 ns inside. Setup stays apart:
+within 0.034 ns, and shift setup within 0.048 ns. Function-mode setup stays
+apart:
 
 * The flow's worst in function mode is an output path (``hit_c_ready``),
   which the router's timer reads low by about the derates' spread over the
   reference pin's arrival (tools notes). In a scratch copy of the final
-  report, the maximum output delays lowered by that spread at each corner
-  (0.306 ns slow, 0.131 ns fast) gave +0.513 ns slow on sign-off's worst
-  path (``hit_c_data[35]`` to ``u_router.g_partition[2].flag``) and
-  +1.126 ns fast on ``hit_c_data[38]`` to ``hit_c_ready``, within 3 ps of
-  sign-off. That correction is not in the flow: the repair would have to
-  carry it too, which changes the layout, and it was found after the
-  release runs had started.
-* The shift setup at the slow corner is the ``rst_n`` recovery path to
-  ``u_config.readback_word[3]`` under its 20 ns bound, 0.056 ns apart.
+  report on ``top-route-27``, the maximum output delays lowered by that
+  spread at each corner (0.306 ns slow, 0.131 ns fast) gave +0.513 ns slow
+  on sign-off's worst path (``hit_c_data[35]`` to
+  ``u_router.g_partition[2].flag``, +0.510 ns at sign-off) and +1.126 ns
+  fast on ``hit_c_data[38]`` to ``hit_c_ready`` (+1.127 ns), within 3 ps.
+  That correction is not in the flow: the repair would have to carry it
+  too, which changes the layout.
 
 Attempts so far: sign-off's cut resistances and corner scaling in every
 estimate and extraction, extraction settings (neighbour reach, context
 depth, older engines), the committed constraints without the flow's own
 bounds in the final report, and the port correction above in a scratch
-report. The target of 0.05 ns stays open for setup at the top.
+report. The target of 0.05 ns stays open for function-mode setup at the
+top.
 
 Open
 ----
@@ -307,15 +314,3 @@ Open
 * ``make signoff`` from a clean checkout, ``signoff run --release`` and
   ``make handoff`` were not run on these layouts.
 * The flow still does not time the typical corner.
-* On ``top-route-27`` the router put the trunk's west net below the quarter
-  repeater (``clk_trunk_quarter0_1_output``) on Metal5 (1,556 of its
-  1,593 um), although the flow gives the four trunk nets a TopMetal1 to
-  TopMetal2 range and the global-route log reports the range on all four.
-  The global router's guides of all four lie on Metal5. The detailed router
-  routed most of the other three on TopMetal2 (the east quarter net 1,546 of
-  1,572 um) but kept the west quarter net on its guides, and its log reports
-  three trunk nets short of their range (tools notes). Why the guides ignore
-  the range is not found. Timing, sign-off's routing check and the trunk's
-  band check pass, and the release runs had started on this layout, so it
-  was left as it is. The band check of ``make picture-top`` reads only
-  TopMetal1 and TopMetal2, so it does not see this.

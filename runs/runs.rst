@@ -67,6 +67,8 @@ top-route-27         a16c272  GDS, sign-off       +0.510   0        +0.053      
 top-figures-3        6526281  sign-off, no drc    +0.510   0        +0.053          --        --   223,180
 top-release-6        6526281  --release           --       --       --              --        --   --
 clean-signoff-6      e23164b  make signoff        --       --       --              --        --   --
+top-route-28         5a4d522  GDS, sign-off       +0.449   0        +0.052          0         0    222,800
+top-figures-4        5a4d522  sign-off, no drc    +0.449   0        +0.052          --        --   222,800
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Runs ``top-route-8`` to ``top-route-19`` were made in a working tree at
@@ -90,19 +92,24 @@ first after 70 minutes in the extra DRC decks, the second in the top's whole
 run. ``clean-signoff-4`` had rebuilt the partition's DEF bit for bit equal to
 ``partition-route-6``.
 
-``top-route-21`` to ``top-route-27`` put the pins back and close the top
+``top-route-21`` to ``top-route-28`` put the pins back and close the top
 again (record *Clock trunk on TopMetal2*, section *Pins at their handed-off
 places*). Their sign-off figures are ``--only slack,clocks,electrical``
-(with power for 25 to 27). Runs 22, 23, 25 and 26 were made in a scratch
-checkout with the change that the record gives for each, and 24 and 27 were
-rebuilt from the commit named, bit for bit equal to the scratch builds.
+(with power for 25 to 28). Runs 22, 23, 25 and 26 were made in a scratch
+checkout with the change that the record gives for each, and 24, 27 and 28
+were rebuilt from the commit named, bit for bit equal to the scratch
+builds.
 ``top-release-5`` is the release run on ``top-route-24``, left running beside
 the runs of ``top-route-27`` to show how long the extra decks take.
 ``top-release-6`` is the release run on ``top-route-27``, and
 ``clean-signoff-6`` is ``make signoff`` from a clean checkout of the commit
 named, whose only change over ``6526281`` is the flat timing script. A first
 start of ``make signoff`` at ``6526281`` was stopped after three minutes for
-that change.
+that change. ``top-route-28`` then took the trunk's rule off for global
+routing, which put the trunk's west quarter net back on TopMetal2 and cut
+the top's own power to 20.35 mW, so it replaces ``top-route-27`` as the
+release candidate; ``top-release-6`` and ``clean-signoff-6`` went on as
+runs of the extra DRC decks only.
 
 Records:
 
@@ -186,11 +193,12 @@ Pass: VDD 1.2842% (15.4 mV at ``g_north[2].u_station.ind_u_valid``, x 3,747.89,
 y 1,126.93 um), VSS 1.2612% (15.1 mV), at 150 mW of the workload's power,
 against 0.94% and 0.11% with every strap held at the supply.
 
-``top-ir-end-fed-2`` and ``top-ir-end-fed-3`` repeat ``make ir-top-end-fed``
-on ``top-route-20`` and ``top-route-27``: VDD 1.401% and 1.282% (15.4 mV at
-``clk_partition0_delay5000``, x 569.26, y 1,126.93 um, on ``top-route-27``),
-VSS 1.249% and 1.266%, against 0.947% and 0.118% on ``top-route-27`` with
-every strap held at the supply (``top-figures-3``).
+``top-ir-end-fed-2`` to ``top-ir-end-fed-4`` repeat ``make ir-top-end-fed``
+on ``top-route-20``, ``top-route-27`` and ``top-route-28``: VDD 1.401%,
+1.282% and 1.299% (15.6 mV at ``clk_partition0_delay5000``, x 569.26,
+y 1,126.93 um, on ``top-route-28``), VSS 1.249%, 1.266% and 1.251%, against
+0.964% and 0.114% on ``top-route-28`` with every strap held at the supply
+(``top-figures-4``).
 
 ``partition-route-6``, ``top-route-6`` and ``top-route-7`` put every corner
 of the flow on sign-off's parasitics (record *Corner parasitics*).

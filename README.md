@@ -12,7 +12,7 @@ hash banks, 20 SRAM macros in all, in a 5:1 strip between the hit finder
 
 ![The routed strip](doc/images/hcm_top_gds.png)
 
-The picture is the routed and merged GDS of the top (run `top-route-27`,
+The picture is the routed and merged GDS of the top (run `top-route-28`,
 drawn by `make picture-top`): four partitions in a row, each with its two U
 banks along the north edge, the wire-pair table against the west side of the
 middle band and the two V banks along the south edge, between the north and
@@ -21,7 +21,7 @@ south bands of the top.
 ![The clock trunk at the centre tap](doc/images/hcm_top_trunk.png)
 
 The clock trunk of release 1.1 round the centre tap of the north band (run
-`top-route-27`, TopMetal1 and TopMetal2 only): supply straps grey, trunk
+`top-route-28`, TopMetal1 and TopMetal2 only): supply straps grey, trunk
 nets red, other nets blue. The trunk runs in the gaps between the TopMetal2
 supply straps and drops to its repeaters on TopMetal1.
 
@@ -33,45 +33,42 @@ hold repair at its margin, times every corner of the flow on sign-off's
 parasitics, and keeps the top's pins at the positions handed off with
 release 1.0 (run records *Clock trunk on TopMetal2* and *Corner
 parasitics*). It is not released yet. The figures below come from the
-layouts `partition-route-6` and `top-route-27`, built at commit `a16c272`
+layouts `partition-route-6` and `top-route-28`, built at commit `5a4d522`
 (later commits change no flow output): the partition's whole sign-off run
 gives SIGNOFF PASS, and the top's figures are from sign-off with every
-check but drc and faults (run `top-figures-3`, at commit `6526281`),
+check but drc and faults (run `top-figures-4`, at the same commit),
 `make flat-timing` and `make clock-breakdown` on that layout.
 
-| Figure | Release 1.0 | Release 1.1 target | Release 1.1 (`top-route-27`) |
+| Figure | Release 1.0 | Release 1.1 target | Release 1.1 (`top-route-28`) |
 |---|---|---|---|
-| Hold buffers at the top, counted by script on the final database | 1,169 (`make clock-breakdown`) | at most 1,000 | 224 |
-| Mean clock insertion at the top's registers, slow corner | 3.937 ns | at most 3.0 ns | 2.964 ns |
-| Least hold share left at a partition pin, flat timing, both corners and modes | 0.009 ns | at least 0.030 ns | 0.057 ns (fast), 0.188 ns (slow) |
-| Top setup at sign-off, slow corner | +0.489 ns | at least +0.30 ns | +0.510 ns |
-| Top's own power at sign-off (its figure less its four partitions) | 20.44 mW | at most 20.4 mW, stated | 20.41 mW (20.413), 0.013 mW above 20.40 |
-| Flow's final slack against sign-off's, each level, corner and check | up to 0.36 ns apart | within 0.05 ns | partition within 0.027 ns; top hold within 0.050 ns; top setup 0.178 ns (function, slow), 0.132 ns (function, fast) and 0.056 ns (shift, slow) apart, open |
-| Register clock spread over both levels, slow / fast | 0.831 / 0.384 ns | reported | 0.369 / 0.164 ns |
-| Top's placed cells (less fill, taps and partitions) | 10,334 | reported | 8,966 |
+| Hold buffers at the top, counted by script on the final database | 1,169 (`make clock-breakdown`) | at most 1,000 | 250 |
+| Mean clock insertion at the top's registers, slow corner | 3.937 ns | at most 3.0 ns | 2.918 ns |
+| Least hold share left at a partition pin, flat timing, both corners and modes | 0.009 ns | at least 0.030 ns | 0.057 ns (fast), 0.187 ns (slow) |
+| Top setup at sign-off, slow corner | +0.489 ns | at least +0.30 ns | +0.449 ns |
+| Top's own power at sign-off (its figure less its four partitions) | 20.44 mW | at most 20.4 mW, stated | 20.35 mW |
+| Flow's final slack against sign-off's, each level, corner and check | up to 0.36 ns apart | within 0.05 ns | partition within 0.027 ns; top hold within 0.034 ns; top setup 0.069 ns (function, slow) and 0.126 ns (function, fast) apart, shift within 0.048 ns; open |
+| Register clock spread over both levels, slow / fast | 0.831 / 0.384 ns | reported | 0.363 / 0.231 ns |
+| Top's placed cells (less fill, taps and partitions) | 10,334 | reported | 8,914 |
 
-Flat timing meets at both corners in both modes (setup +0.347 ns slow, hold
-+0.053 ns fast) with every partition pin inside its shares, and the pin
-orders of all three edges of the top and of the partition compare equal to
-`pins/` (`make pin-orders`).
+Flat timing meets at both corners in both modes (setup +0.393 ns slow, hold
++0.052 ns fast) with every partition pin inside its shares, the scan shift
+passes through all four chains, and the pin orders of all three edges of
+the top and of the partition compare equal to `pins/` (`make pin-orders`).
 
 Open for release 1.1:
 
 - the top's whole sign-off runs, the release runs and the hand-off on these
-  layouts (see the run table and the record's *Open*);
-- with fewer than 10,000 cells of its own, the top gets the kit's extra DRC
-  rules on every whole run, and the main rules mark M2.a and M2.b at a 5 nm
-  router patch in sign-off's own copy of the GDS (`signoff/pending`, tool
-  rows; `make metal-rule-top` reads the merged GDS and stands in);
+  layouts. With fewer than 10,000 cells of its own, the top gets the kit's
+  extra DRC rules on every whole run, and two of their decks run for hours
+  on one core each (see the run table and the record's *Open*);
+- the main rules mark M2.a and M2.b at a 5 nm router patch in sign-off's
+  own copy of the GDS (`signoff/pending`, tool rows; `make metal-rule-top`
+  reads the merged GDS and stands in);
 - the flow's setup at the top against sign-off's. The router's timer reads
   output paths low by the derates' spread over the reference pin's
   arrival. Moving the output delays by that spread brought a scratch report
   within 3 ps of sign-off, but the repair would have to carry it too, which
-  changes the layout (four attempts in the run record);
-- on `top-route-27` the trunk's west quarter net runs on Metal5 for 1.56 of
-  its 1.59 mm instead of TopMetal2, although the flow gives the trunk nets
-  a TopMetal1 to TopMetal2 range (cause not found; timing and sign-off's
-  routing check pass).
+  changes the layout (four attempts in the run record).
 
 ## Release 1.0
 
@@ -187,8 +184,8 @@ Open:
   `make proof-bank-bypass` and left open by sign-off's own prover.
 - the parent's own drop up to the ends of the TopMetal2 straps is not known
   here. With the straps fed only at their ends (`make ir-top-end-fed`, run
-  `top-ir-end-fed-3` on `top-route-27`) the top drops 1.28% on VDD and
-  1.27% on VSS, within its 1.5%, and both levels together 1.48% and 1.43% of
+  `top-ir-end-fed-4` on `top-route-28`) the top drops 1.30% on VDD and
+  1.25% on VSS, within its 1.5%, and both levels together 1.50% and 1.41% of
   the 3% (integration notes, section Power).
 
 No SDC limits the slew on clock paths, so there is no clock-path slew

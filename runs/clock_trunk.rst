@@ -298,19 +298,21 @@ top.
 Open
 ----
 
-* The top's whole sign-off run. The top now holds fewer than 10,000 cells
-  of its own, so sign-off runs the kit's extra DRC rules on every whole run
-  of it; release 1.0 (10,334 cells) left them out. The main rules mark
-  M2.a and M2.b at a 5 nm router patch of each partition copy, which
-  sign-off's own copy of the GDS keeps without the via metal that it fills
-  against (``signoff/pending``; ``make metal-rule-top`` reads the merged
-  GDS and finds no marker). Four of the six extra decks ended without a
-  marker; two had not ended after 3 h 20 min, and the run was stopped there,
-  so drc, levels, goals and record were not decided and the top's figures
-  are not in ``runs/signoff.csv``. Every other check of the run passed
-  (slack, clocks, electrical, power, IR, antennas, LVS, gate simulation,
-  coverage, mutants and the rest); the partial log is in
-  ``runs/signoff_hcm_top_1.1.txt``.
+* The top's whole sign-off run. The top holds fewer than 10,000 cells of
+  its own, so sign-off runs the kit's extra DRC rules on every whole run of
+  it and at a release; release 1.0 (10,334 cells) left them out. Four of the
+  six extra decks end without a marker within 15 minutes each. The other
+  two, the front-end deck and the latch-up deck, run flat on one core each
+  and had not ended after 3 h 20 min on ``top-route-20`` (last session) nor,
+  at the end of this session, on ``top-route-24`` (``top-release-5``),
+  ``top-route-27`` (``top-release-6``, ``clean-signoff-6``), so drc, levels,
+  goals, faults and record are not decided at the top. Every other check of
+  those runs passed. The main rules mark M2.a and M2.b at a 5 nm router
+  patch of each partition copy, which sign-off's own copy of the GDS keeps
+  without the via metal that it fills against (``signoff/pending``;
+  ``make metal-rule-top`` reads the merged GDS and finds no marker).
 * ``make signoff`` from a clean checkout, ``signoff run --release`` and
-  ``make handoff`` were not run on these layouts.
+  ``make handoff`` have not been run to their end on ``top-route-28``. Each
+  needs a whole top run, so they must start at the beginning of a session.
+* The flow's function-mode setup at the top against sign-off's (above).
 * The flow still does not time the typical corner.

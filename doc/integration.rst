@@ -6,13 +6,13 @@ Sambava-HCM goes into the readout column as one hard block, ``hcm_top``, a
 side. It holds four copies of the hardened partition ``hcm_partition`` and
 runs on one clock, ``clk``, at 117.5 MHz.
 
-These notes describe release 1.1 on the layouts of runs ``top-route-27``
+These notes describe release 1.1 on the layouts of runs ``top-route-28``
 (top) and ``partition-route-6`` (partition), see *Runs*. Each figure names
 the run that made it. Figures of the top's sign-off come from run
-``top-figures-3``, which ran every check but DRC and faults on
-``top-route-27``, and those of the partition's sign-off from its whole run on
+``top-figures-4``, which ran every check but DRC and faults on
+``top-route-28``, and those of the partition's sign-off from its whole run on
 ``partition-route-6``, which gave SIGNOFF PASS. Flat timing across both
-levels was made with ``make flat-timing`` on ``top-route-27``. The release
+levels was made with ``make flat-timing`` on ``top-route-28``. The release
 1.0 figures (layouts ``top-route-5`` and ``partition-route-5``, run
 ``clean-signoff-3``) are in these notes as they stood at commit ``e3fa69d``.
 
@@ -23,7 +23,7 @@ Outline and placement
 The outline is 6,192.2 x 1,238.44 um with its origin (0, 0) at the
 south-west corner. The strip is meant to be placed R0, so that its north
 edge faces the hit finder. The rows of the core run from x = 17.76 to
-6,174.24 um and from y = 18.9 to 1,220.94 um (run ``top-route-27``).
+6,174.24 um and from y = 18.9 to 1,220.94 um (run ``top-route-28``).
 
 The four partitions sit in one row, west to east, all R0. Each is
 1,516.8 x 1,008.44 um, and the pitch is 1,546.56 um.
@@ -31,14 +31,14 @@ The four partitions sit in one row, west to east, all R0. Each is
 =================  ============================  ===========  ==================
 Instance           Origin (x, y), um             Orientation  Run
 =================  ============================  ===========  ==================
-``u_partition0``   17.76, 115.5                  R0           ``top-route-27``
-``u_partition1``   1,564.32, 115.5               R0           ``top-route-27``
-``u_partition2``   3,110.88, 115.5               R0           ``top-route-27``
-``u_partition3``   4,657.44, 115.5               R0           ``top-route-27``
+``u_partition0``   17.76, 115.5                  R0           ``top-route-28``
+``u_partition1``   1,564.32, 115.5               R0           ``top-route-28``
+``u_partition2``   3,110.88, 115.5               R0           ``top-route-28``
+``u_partition3``   4,657.44, 115.5               R0           ``top-route-28``
 =================  ============================  ===========  ==================
 
 The channels between the partitions are 29.76 um wide, the south band is
-96.6 um high and the north band 97.0 um (level figures of ``top-route-27``).
+96.6 um high and the north band 97.0 um (level figures of ``top-route-28``).
 
 
 What the strip blocks
@@ -57,12 +57,12 @@ it.
 =============  ==================  ==============  ===========================
 Layer          Routed wire, um     Clock, um       Run
 =============  ==================  ==============  ===========================
-Metal2         143,089             11,136          ``top-route-27``
-Metal3         779,507             16,115          ``top-route-27``
-Metal4         138,448             25,461          ``top-route-27``
-Metal5         879,609             98,253          ``top-route-27``
-TopMetal1      4,127               4,114           ``top-route-27``
-TopMetal2      8,048               8,048           ``top-route-27``
+Metal2         144,693             11,112          ``top-route-28``
+Metal3         759,098             16,080          ``top-route-28``
+Metal4         134,763             25,215          ``top-route-28``
+Metal5         899,606             96,636          ``top-route-28``
+TopMetal1      4,157               4,130           ``top-route-28``
+TopMetal2      9,874               9,874           ``top-route-28``
 =============  ==================  ==============  ===========================
 
 The top's own abstract is written by ``make handoff``. The abstract writer
@@ -76,10 +76,10 @@ Only the signal pins and the wires that reach them cross this margin.
 =====  =================  ==================  ==================
 Edge   Nearest cell, um   Nearest supply, um  Run
 =====  =================  ==================  ==================
-west   17.76              17.76               ``top-route-27``
-east   17.96              17.96               ``top-route-27``
-south  18.90              18.27               ``top-route-27``
-north  17.50              16.87               ``top-route-27``
+west   17.76              17.76               ``top-route-28``
+east   17.96              17.96               ``top-route-28``
+south  18.90              18.27               ``top-route-28``
+north  17.50              16.87               ``top-route-28``
 =====  =================  ==================  ==================
 
 The cells nearest the west and east edges are the outer partitions, and the
@@ -88,7 +88,7 @@ south edges the nearest cells are pin buffers, and the supply shapes are the
 ends of the upright TopMetal1 straps. ``make handoff`` measures these margins
 on the final database (``edges/hcm_top_edges.csv``, the partition's own in
 ``edges/hcm_partition_edges.csv``). The figures above come from its margin
-step on the final database of ``top-route-27`` and equal those that run
+step on the final database of ``top-route-28`` and equal those that run
 ``handoff-1`` read from ``top-route-5``.
 
 The strip needs no placement halo of its own, because the margin above is
@@ -116,7 +116,7 @@ Each file states in its first line the database that it was written from.
 ``make handoff`` writes them again from the final databases and stops if any
 differs from the committed copy (``make pin-orders`` does the compare alone).
 The top's pins keep the positions handed off with release 1.0, and the four
-files equal the orders of ``top-route-27`` and ``partition-route-6``. The
+files equal the orders of ``top-route-28`` and ``partition-route-6``. The
 spans and positions below are read from the committed files.
 
 The north and south pins lie in the middle third of the strip. The U and V
@@ -129,14 +129,14 @@ sit side by side in that order, west to east, at 3,039.84 to 3,045.60 um.
 ===============================  =====  ====  ======================  ======  ================
 Bus (valid, data and ready)      Edge   Pins  Span, um                Layer   Run
 ===============================  =====  ====  ======================  ======  ================
-U hits, ``hit_u_*``              north  42    2,551.20 to 4,127.52    Metal2  ``top-route-27``
-V hits, ``hit_v_*``              north  42    2,064.48 to 4,122.72    Metal2  ``top-route-27``
-collection hits, ``hit_c_*``     north  42    2,948.64 to 3,296.16    Metal2  ``top-route-27``
-results, ``trip_*``              south  66    2,064.48 to 2,928.48    Metal2  ``top-route-27``
+U hits, ``hit_u_*``              north  42    2,551.20 to 4,127.52    Metal2  ``top-route-28``
+V hits, ``hit_v_*``              north  42    2,064.48 to 4,122.72    Metal2  ``top-route-28``
+collection hits, ``hit_c_*``     north  42    2,948.64 to 3,296.16    Metal2  ``top-route-28``
+results, ``trip_*``              south  66    2,064.48 to 2,928.48    Metal2  ``top-route-28``
 ===============================  =====  ====  ======================  ======  ================
 
 The west edge carries the clock, reset and scan pins beside the north band,
-all on Metal3 (run ``top-route-27``).
+all on Metal3 (run ``top-route-28``).
 
 ===================  =========  ===========================
 Pin                  Dir        Position from south, um
@@ -162,7 +162,7 @@ Each neighbour must meet the delays below outside the strip. They count from
 the strip's reference clock arrival (see Clock), and every minimum delay is
 0 ns. We closed the strip with an ``sg13g2_buf_4`` driving each input and
 15 fF on each output. Most outputs are driven by an ``sg13g2_buf_1``, among
-them every ``trip_*`` output (run ``top-route-27``), so a long wire on the
+them every ``trip_*`` output (run ``top-route-28``), so a long wire on the
 parent's side needs a buffer near the pin.
 
 ===================================  =====  ==========  ===========================  =========
@@ -185,9 +185,9 @@ throughput"). Every other output comes from a register.
 
 ``trip_ready`` goes only to the output register and the skid register behind
 it (*Sambava-HCM interface*, section "Result stream"). Its worst path, into
-``u_merge.trip_data[19]``, reads +0.663 ns at the slow corner in sign-off of
-``top-figures-3``, and the ``hit_c_ready`` feedthrough from
-``hit_c_data[35]`` reads +0.645 ns.
+``u_merge.trip_data[19]``, reads +0.813 ns at the slow corner in sign-off of
+``top-figures-4``, and the ``hit_c_ready`` feedthrough from
+``hit_c_data[35]`` reads +0.684 ns.
 
 
 Clock
@@ -207,51 +207,66 @@ partitions against the top's registers. The clock thus reaches every
 partition pin through five repeaters and two delay stages, against sixteen
 repeaters on the release 1.0 trunk, which had one every 400 um. The 136
 registers of the merge output stage hang together from the tap above
-``u_partition1`` (run ``top-route-27``).
+``u_partition1`` (run ``top-route-28``).
 
-The trunk nets are meant to run on TopMetal2 in the 16 um gaps between the
-supply straps of the north band and drop to their repeaters on TopMetal1,
-but the router does not keep every run there. The net from the root to the
-centre has 2.19 mm of its 3.41 mm of wire on TopMetal2, 0.93 mm on TopMetal1
-and 0.29 mm on Metal5. The net from the centre to the quarter repeaters has
-2.47 mm of its 3.27 mm on TopMetal2. Below the quarter repeaters, the east
-net keeps 1.55 mm of its 1.57 mm on TopMetal2, while the west net lies on
-Metal5 (1.56 mm of its 1.59 mm). Every wire of the trunk lies in the north
-band (run ``top-route-27``). The slew at the partition clock pins is 0.105
-to 0.113 ns at the slow corner and 0.043 to 0.046 ns at the fast corner,
-where the last delay stage drives each pin (``make flat-timing`` on
-``top-route-27``).
+The four nets from the root down to the taps carry the non-default rule
+``clock_trunk``. They run on TopMetal2 in the 16 um gaps between the supply
+straps of the north band and drop to their repeaters on TopMetal1. The
+global router cannot fit that rule between the TopMetal2 straps, so the rule
+is taken off for global routing and put back before the detailed routes
+(record *Clock trunk on TopMetal2*). Every trunk net then runs mostly on
+TopMetal2 (run ``top-route-28``):
+
+===============================  ==================  ========  =========  =========  ======
+Net                              Drives              Wire, mm  TopMetal2  TopMetal1  Metal5
+===============================  ==================  ========  =========  =========  ======
+``clk_trunk_root_output``        centre repeater     3.30      2.75       0.44       0.10
+``clk_trunk_west_1_output``      quarter repeaters   3.31      2.51       0.61       0.19
+``clk_trunk_quarter0_1_output``  taps 0 and 1        1.77      1.20       0.46       0.11
+``clk_trunk_quarter1_1_output``  taps 2 and 3        1.57      1.55       0.02       0.00
+===============================  ==================  ========  =========  =========  ======
+
+Metal2 to Metal4 carry less than 4 um of each net, at the repeater pins.
+Away from the drops, the router leaves TopMetal2 in pieces of 30 um or less
+on TopMetal1 and Metal5, over the last 0.5 mm of the root net before the
+centre repeater (x = 2,576 to 3,086 um), over the last 0.8 mm of the centre
+net before the east quarter repeater (x = 3,857 to 4,637 um) and along
+about a third of the west quarter net. The east quarter net leaves
+TopMetal2 only for its drops. Every wire of the trunk lies in the north
+band. The slew at the partition clock pins is 0.104 to 0.109 ns at the slow
+corner and 0.042 to 0.044 ns at the fast corner, where the last delay stage
+drives each pin (``make flat-timing`` on ``top-route-28``).
 
 The insertion delay below is the arrival at the registers, counted from the
 ``clk`` pin, from flat timing over both levels with the sign-off parasitics
-(``make flat-timing`` on ``top-route-27``). Function and shift give the
+(``make flat-timing`` on ``top-route-28``). Function and shift give the
 same figures. Flat timing does not run the typical corner, so its row holds
-only the mean from sign-off's clock report of ``top-figures-3``. The mean is
+only the mean from sign-off's clock report of ``top-figures-4``. The mean is
 that of the top's 2,469 registers, and earliest, latest and spread cover
 every register of both levels.
 
 =======  ================  ==================  ================  ===================
 Corner   Earliest, ns      Mean, top, ns       Latest, ns        Spread, ns
 =======  ================  ==================  ================  ===================
-slow     2.816             2.965               3.186             0.369
-typical  not written       1.882 (sign-off)    not written       not written
-fast     1.191             1.278               1.355             0.164
+slow     2.771             2.919               3.134             0.363
+typical  not written       1.844 (sign-off)    not written       not written
+fast     1.128             1.243               1.359             0.231
 =======  ================  ==================  ================  ===================
 
 The external delays count from the mean clock arrival at the top's own
-registers, which sign-off's clock report of ``top-figures-3`` puts at
-2.964 ns slow, 1.882 ns typical and 1.278 ns fast, within 2 ps of flat
+registers, which sign-off's clock report of ``top-figures-4`` puts at
+2.918 ns slow, 1.844 ns typical and 1.243 ns fast, within 1 ps of flat
 timing. The parent must clock the port registers of the hit finder and the
 packer at this latency after the ``clk`` pin. The top's port registers lie
-within 0.130 ns of the mean in both modes, against the 0.5 ns (function) and
-1.2 ns (shift) that sign-off allows (sign-off of ``top-figures-3``, slow
+within 0.145 ns of the mean in both modes, against the 0.5 ns (function) and
+1.2 ns (shift) that sign-off allows (sign-off of ``top-figures-4``, slow
 corner).
 
 Inside the strip the top's own registers hold both the earliest and the
-latest arrival, so they spread 0.369 ns slow and 0.164 ns fast. Each
+latest arrival, so they spread 0.363 ns slow and 0.231 ns fast. Each
 partition spreads 0.161 and 0.064 ns, and the partition means lie from
-2.963 to 3.012 ns slow and from 1.270 to 1.300 ns fast (``make
-flat-timing`` on ``top-route-27``). The SRAM clock pins lead the partition's
+2.900 to 2.919 ns slow and from 1.218 to 1.238 ns fast (``make
+flat-timing`` on ``top-route-28``). The SRAM clock pins lead the partition's
 registers by design (1.038 ns slow, 0.423 ns fast) and are not counted.
 
 
@@ -292,11 +307,11 @@ Chain  Top segment   Each partition       Total
 =====  ============  ===================  ==========
 
 The top's segments are counted by the top's placement check on
-``top-route-27`` and the partition chains by the floorplan check of the
+``top-route-28`` and the partition chains by the floorplan check of the
 partition's placement on ``partition-route-6``.
 
 The scan shift simulation (``make scan-shift``) shifts through all four
-chains of the placed netlists of ``top-route-27`` and ``partition-route-6``.
+chains of the placed netlists of ``top-route-28`` and ``partition-route-6``.
 
 The 20 SRAMs are not scanned and have no test access from the strip's pins.
 Their BIST inputs are tied off in the RTL as follows.
@@ -330,7 +345,7 @@ VDD    TopMetal2    4.0        40.0          46.9 to 1,206.9         30     17.7
 =====  ===========  =========  ============  ======================  =====  ======================
 
 The nets alternate every 20 um, VSS southmost and VDD northmost (final DEF of
-``top-route-27``). No metal lies above TopMetal2, so the parent joins the
+``top-route-28``). No metal lies above TopMetal2, so the parent joins the
 straps at their west and east ends.
 
 The static IR drop limit is 3% per rail, shared as 1.5% in each level.
@@ -339,42 +354,42 @@ The static IR drop limit is 3% per rail, shared as 1.5% in each level.
 Level         VDD         VSS         Limit      Run
 ============  ==========  ==========  =========  ======================
 partition     0.20%       0.16%       1.5%       ``partition-route-6``
-top           0.95%       0.12%       1.5%       ``top-figures-3``
-both          1.15%       0.28%       3%         sum of the two
+top           0.96%       0.11%       1.5%       ``top-figures-4``
+both          1.16%       0.27%       3%         sum of the two
 ============  ==========  ==========  =========  ======================
 
 Both analyses take their activity from sign-off's own run of the sustained
 workload bench (``test=workload``, seed 1, two lanes, 12,104 cycles at
-8.51 ns). With that activity the strip draws 150.30 mW at the typical
+8.51 ns). With that activity the strip draws 150.24 mW at the typical
 corner, of which each partition takes 32.47 mW and the top's own logic
-20.41 mW (runs ``top-figures-3`` and ``partition-route-6``).
+20.35 mW (runs ``top-figures-4`` and ``partition-route-6``).
 
 The top's analysis above holds every TopMetal2 strap at the supply over its
 whole length. ``make ir-top-end-fed`` repeats it with the supply fed only at
 the two ends of each strap (a 4 x 4 um point 1 um inside each end, 60 points
 a net), as a parent that joins the straps at the west and east edges does.
-Its run on ``top-route-27`` is ``top-ir-end-fed-3``:
+Its run on ``top-route-28`` is ``top-ir-end-fed-4``:
 
 ============  ==========  ==========  =========  ==========================
 Level         VDD         VSS         Limit      Run
 ============  ==========  ==========  =========  ==========================
-top           1.28%       1.27%       1.5%       ``top-ir-end-fed-3``
-both          1.48%       1.43%       3%         with ``partition-route-6``
+top           1.30%       1.25%       1.5%       ``top-ir-end-fed-4``
+both          1.50%       1.41%       3%         with ``partition-route-6``
 ============  ==========  ==========  =========  ==========================
 
-The worst VDD point lies in the north band above ``u_partition0`` (15.4 mV
+The worst VDD point lies in the north band above ``u_partition0`` (15.6 mV
 at ``clk_partition0_delay5000``, x 569.26 um, y 1,126.93 um), and VSS drops
-15.2 mV at worst. The parent's own drop up to the strap ends comes on top of
+15.0 mV at worst. The parent's own drop up to the strap ends comes on top of
 these figures and must stay within what is left of the 3% per rail
-(1.52 points on VDD, 1.57 on VSS).
+(1.50 points on VDD, 1.59 on VSS).
 
 
 Antennas
 --------
 
-Sign-off's antenna check passes at both levels (runs ``top-figures-3`` and
+Sign-off's antenna check passes at both levels (runs ``top-figures-4`` and
 ``partition-route-6``), and the kit's antenna deck, unchanged, finds no
-marker in its 31 rules on the merged GDS of ``top-route-27`` (``make
+marker in its 31 rules on the merged GDS of ``top-route-28`` (``make
 antenna-top``).
 
 Each partition input pin has an ``sg13g2_antennanp`` beside it inside the
@@ -458,7 +473,7 @@ Open
   sign-off 1.6d (run ``antenna-retry-1``), the check still ignores that
   metal. The kit's antenna deck, unchanged, on the merged top GDS stands in
   and finds no marker (``make antenna-top``).
-* Sign-off counts only the top's own cells, 8,966 on ``top-route-27``. That
+* Sign-off counts only the top's own cells, 8,914 on ``top-route-28``. That
   is below 10,000, so it runs the kit's extra DRC rules on every whole run of
   the top, which release 1.0 at 10,334 cells left out (``signoff/pending``,
   row ``drc-extra-top``). It checks the top on its own copy of the GDS, in
@@ -469,24 +484,24 @@ Open
   ``hcm_top:drc:rule/M2.a`` and ``hcm_top:drc:rule/M2.b``). In the merged GDS
   the patch and the via metal form one plain shape, and ``make
   metal-rule-top`` finds no width or space marker at the four copies of
-  ``top-route-27``. In release 1.0 the same cut made rule M3.d mark the
+  ``top-route-28``. In release 1.0 the same cut made rule M3.d mark the
   Metal3 landing at ``u_partition1/res_data[60]``. In the merged GDS of
-  ``top-route-27`` that landing measures 0.1449 um2 against 0.144 at all four
+  ``top-route-28`` that landing measures 0.1449 um2 against 0.144 at all four
   copies (``make metal-area-top``). Sign-off's DRC has not been run on
-  ``top-route-27`` (run ``top-figures-3`` leaves it out), and the whole run
+  ``top-route-28`` (run ``top-figures-4`` leaves it out), and the whole run
   of ``top-route-20`` was stopped after 3 h 20 min with two of the six extra
   decks unfinished, so the top's DRC is not decided.
 * Three mutant survivors remain, two at the top (sign-off of
-  ``top-figures-3``) and one at the partition (``partition-route-6``), see
+  ``top-figures-4``) and one at the partition (``partition-route-6``), see
   record *Mutant survivors*. None changes what the strip does at its pins in
   function mode.
-* The flow's final report reads setup at the top 0.18 ns apart from
-  sign-off at the slow corner (+0.332 against +0.510 ns) and 0.13 ns at the
-  fast corner (+0.995 against +1.127 ns), against a target of 0.05 ns. The
-  flow's worst is an output path, which the router's timer reads low by
-  about the derates' spread over the reference pin's arrival (record *Clock
-  trunk on TopMetal2*, section "Flow against sign-off"). The figures in
-  these notes are sign-off's.
+* The flow's final report reads function-mode setup at the top 0.07 ns
+  apart from sign-off at the slow corner (+0.380 against +0.449 ns) and
+  0.13 ns at the fast corner (+1.009 against +1.135 ns), against a target of
+  0.05 ns. Hold agrees within 0.034 ns. The flow's worst is an output path,
+  which the router's timer reads low by about the derates' spread over the
+  reference pin's arrival (record *Clock trunk on TopMetal2*, section "Flow
+  against sign-off"). The figures in these notes are sign-off's.
 * The parent's own drop up to the ends of the TopMetal2 straps is not known
-  here. With the straps fed only at their ends the strip uses 1.48% of the
-  3% on VDD (``top-ir-end-fed-3``, see Power).
+  here. With the straps fed only at their ends the strip uses 1.50% of the
+  3% on VDD (``top-ir-end-fed-4``, see Power).

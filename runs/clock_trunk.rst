@@ -200,8 +200,9 @@ Release 1.1 layout
 ``partition-route-6`` and ``top-route-28`` are rebuilt from the committed
 flow. The partition's whole sign-off run gives SIGNOFF PASS (figures
 recorded in ``runs/signoff.csv``). On the top, every check of sign-off but
-drc and faults passes (``top-figures-4``); its whole runs are described
-under *Open* below. Flat timing uses the sign-off parasitics of both levels,
+drc and faults passes (``top-figures-4``, printed in
+``runs/signoff_hcm_top_1.1.txt``); its whole runs are described under
+*Open* below. Flat timing uses the sign-off parasitics of both levels,
 and ``top-route-20`` is the layout before the pins went back.
 
 ==============================================  ===========  ============  ============  =================

@@ -303,12 +303,13 @@ Open
   its own, so sign-off runs the kit's extra DRC rules on every whole run of
   it and at a release; release 1.0 (10,334 cells) left them out. Four of the
   six extra decks end without a marker within 15 minutes each. The other
-  two, the front-end deck and the latch-up deck, run flat on one core each
-  and had not ended after 3 h 20 min on ``top-route-20`` (last session) nor,
-  at the end of this session, on ``top-route-24`` (``top-release-5``),
-  ``top-route-27`` (``top-release-6``, ``clean-signoff-6``), so drc, levels,
-  goals, faults and record are not decided at the top. Every other check of
-  those runs passed. The main rules mark M2.a and M2.b at a 5 nm router
+  two, the front-end deck and the latch-up deck, run flat on one core each.
+  On ``top-route-24`` (``top-release-5``) the front-end deck ended after
+  12,055 s (3 h 21 min) with no marker in 179 rules; the latch-up deck had
+  not ended after 4 h 0 min when the session's runs were stopped, nor had
+  either deck on ``top-route-27`` (``top-release-6``, ``clean-signoff-6``,
+  started 45 and 60 minutes later). So drc, levels, goals, faults and record
+  are not decided at the top. Every other check of those runs passed. The main rules mark M2.a and M2.b at a 5 nm router
   patch of each partition copy, which sign-off's own copy of the GDS keeps
   without the via metal that it fills against (``signoff/pending``;
   ``make metal-rule-top`` reads the merged GDS and finds no marker).

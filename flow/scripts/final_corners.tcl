@@ -2,11 +2,16 @@
 # The stock report extracts once at nominal and times every corner on that
 # SPEF. Each corner is extracted again here with its own scaled rules and
 # read for that corner alone, as sign-off times them, and the stock report
-# is written again on these.
+# is written again on these. A level that defines a procedure
+# corner_extraction extracts each corner by it instead (the top, by OpenRCX).
 foreach scene [sta::scenes] {
   set corner [$scene name]
-  extract_parasitics -ext_model_file $::env(RCX_RULES_[string toupper $corner])
-  write_spef $::env(RESULTS_DIR)/6_final_$corner.spef
+  if {[info commands ::corner_extraction] ne ""} {
+    ::corner_extraction $corner $::env(RESULTS_DIR)/6_final_$corner.spef
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES_[string toupper $corner])
+    write_spef $::env(RESULTS_DIR)/6_final_$corner.spef
+  }
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
 }
 report_metrics 6 "finish"
@@ -16,10 +21,14 @@ report_metrics 6 "finish"
 # ports. There the timer reads the port delay against the early arrival at
 # its reference pin for setup and the late one for hold, where sign-off
 # takes the same arrival at both ends, so these read up to 0.4 ns lower than
-# at sign-off.
+# at sign-off unless a level moves its port delays for each corner first
+# (a procedure corner_port_delays, which the top defines).
 proc report_corner_slack {mode} {
   foreach scene [sta::scenes] {
     set corner [$scene name]
+    if {[info commands ::corner_port_delays] ne ""} {
+      ::corner_port_delays $mode $corner
+    }
     set all_slack {}
     set inner_slack {}
     foreach {check side} {setup max hold min} {

@@ -137,7 +137,8 @@ $(LEVEL_REPORTS)/figures.txt: $(TOP_RESULTS)/6_final.odb $(PARTITION_FINAL_DB) s
 
 # TOP VIEWS FOR HAND-OFF
 # As for the partition: each corner in a session of its own, from the
-# function SDC without its driving cells.
+# function SDC without its driving cells, on the SPEF of its own corner (the
+# final report's, by OpenRCX) and the nominal one at typ.
 TOP_VIEW_WORK := $(TOP_HANDOFF_VIEWS)/work
 TOP_VIEW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_ROUTE_CONFIG)) \
   TOP_BUILD=$(abspath $(TOP_BUILD)) TOP_NETLIST=$(abspath $(TOP_NETLIST)) PARTITION_VIEWS=$(abspath $(TOP_ROUTE_VIEWS)) \
@@ -148,9 +149,11 @@ TOP_VIEW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 
 $(TOP_HANDOFF_VIEW_FILES) &: $(TOP_FINAL) $(TOP_SDC)
 	rm -rf $(TOP_VIEW_WORK) && mkdir -p $(TOP_VIEW_WORK)/results
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_WORK)/results/
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_VIEW_WORK)/results/
 	grep -v "^set_driving_cell" $(TOP_SDC) > $(TOP_VIEW_WORK)/results/6_final.sdc
 	for corner in slow typ fast; do \
+	  spef=$(TOP_RESULTS)/6_final_$$corner.spef; test $$corner = typ && spef=$(TOP_RESULTS)/6_final.spef; \
+	  cp $$spef $(TOP_VIEW_WORK)/results/6_final.spef; \
 	  timeout 1800 $(TOP_VIEW_ORFS) CORNERS=$$corner do-generate_abstract > $(TOP_VIEW_WORK)/$$corner.log 2>&1 \
 	    || { tail -20 $(TOP_VIEW_WORK)/$$corner.log; exit 1; }; \
 	  cp $(TOP_VIEW_WORK)/results/hcm_top_$$corner.lib $(TOP_HANDOFF_VIEWS)/; \

@@ -254,47 +254,72 @@ TopMetal2 lies in the north band (``make picture-top``).
 Flow against sign-off
 ---------------------
 
-The flow's final report reads each corner on its own extraction and the
-committed constraints (the flow's own bounds on the partition inputs taken
-out, and the port delays of the repair put back). *Inside* leaves out paths
-from input ports and to output ports. Setup includes recovery checks on
-both sides. Figures of ``top-route-28`` and ``top-figures-4``:
+Setup includes recovery checks on both sides. *Inside* leaves out paths
+from input ports and to output ports. Two final reports on the same layout,
+``top-route-28``, against its sign-off figures (``top-figures-4``):
 
-=====  ======  =====  =============  ========  =====
-Mode   Corner  Check  Flow (inside)  Sign-off  Apart
-=====  ======  =====  =============  ========  =====
-func   slow    setup  0.380 (0.547)  0.449     0.069
-func   slow    hold   0.232 (0.256)  0.260     0.028
-func   fast    setup  1.009          1.135     0.126
-func   fast    hold   0.053 (0.053)  0.052     0.001
-shift  slow    setup  13.570         13.618    0.048
-shift  slow    hold   0.226 (0.256)  0.260     0.034
-shift  fast    setup  17.392         17.406    0.014
-shift  fast    hold   0.032 (0.053)  0.052     0.020
-=====  ======  =====  =============  ========  =====
+* *Release 1.1 flow* (commit ``5a4d522``, as released): each corner on the
+  router's own extraction with that corner's rules, and the committed
+  constraints (the flow's own bounds on the partition inputs taken out, and
+  the port delays of the repair put back).
+* *Final report of ``6d70960``* (run ``top-report-1``): each corner
+  extracted by OpenRCX in OpenROAD from the final DEF, as sign-off
+  extracts, and every port delay set again for that corner from the pin
+  that ``at_mean_arrival`` takes with that corner alone, the output delays
+  moved by the derates' spread over that pin's arrival (tools notes). The
+  layout was rebuilt from ``6d70960`` bit for bit equal to ``top-route-28``
+  (DEF MD5 ``3a81925e``); only the report changed.
+
+=====  ======  =====  ===================  =================  ========  =================
+Mode   Corner  Check  Release 1.1 flow     ``6d70960`` report  Sign-off  Apart (1.1 / new)
+                      (inside)             (inside)
+=====  ======  =====  ===================  =================  ========  =================
+func   slow    setup  0.380 (0.547)        0.448 (0.613)      0.449     0.069 / 0.001
+func   slow    hold   0.232 (0.256)        0.260 (0.260)      0.260     0.028 / 0.000
+func   fast    setup  1.009                1.135              1.135     0.126 / 0.000
+func   fast    hold   0.053 (0.053)        0.052 (0.052)      0.052     0.001 / 0.000
+shift  slow    setup  13.570               13.618             13.618    0.048 / 0.000
+shift  slow    hold   0.226 (0.256)        0.260 (0.260)      0.260     0.034 / 0.000
+shift  fast    setup  17.392               17.406             17.406    0.014 / 0.000
+shift  fast    hold   0.032 (0.053)        0.052 (0.052)      0.052     0.020 / 0.000
+=====  ======  =====  ===================  =================  ========  =================
 
 At the partition the flow and sign-off agree within 0.027 ns at every mode,
-corner and check (record *Corner parasitics*). At the top, hold agrees
-within 0.034 ns, and shift setup within 0.048 ns. Function-mode setup stays
-apart:
+corner and check (record *Corner parasitics*); its final report is
+unchanged.
 
-* The flow's worst in function mode is an output path (``hit_c_ready``),
-  which the router's timer reads low by about the derates' spread over the
-  reference pin's arrival (tools notes). In a scratch copy of the final
-  report on ``top-route-27``, the maximum output delays lowered by that
-  spread at each corner (0.306 ns slow, 0.131 ns fast) gave +0.513 ns slow
-  on sign-off's worst path (``hit_c_data[35]`` to
-  ``u_router.g_partition[2].flag``, +0.510 ns at sign-off) and +1.126 ns
-  fast on ``hit_c_data[38]`` to ``hit_c_ready`` (+1.127 ns), within 3 ps.
-  That correction is not in the flow: the repair would have to carry it
-  too, which changes the layout.
+How the gap at the top was found, in order:
 
-Attempts so far: sign-off's cut resistances and corner scaling in every
-estimate and extraction, extraction settings (neighbour reach, context
-depth, older engines), the committed constraints without the flow's own
-bounds in the final report, and the port correction above in a scratch
-report. The target of 0.05 ns stays open for function-mode setup at the
-top.
+1. The flow's worst in function mode was an output path (``hit_c_ready``),
+   which the router's timer reads low by about the derates' spread over the
+   reference pin's arrival. Carried into the global-route and routed repairs
+   as well (run ``top-route-29``, not kept), that correction let the repair
+   leave the logic that ``hit_c_ready`` shares with the router's flag inputs
+   slower: sign-off's setup fell from +0.449 to +0.334 ns (``top-figures-5``)
+   and the top's own power rose from 20.35 to 20.37 mW.
+2. On ``top-route-29`` the flow then read the input path ``hit_c_data[35]``
+   to ``u_router.g_partition[2].flag`` 0.083 ns above sign-off. Its capture
+   clock arrived 0.134 ns later in the flow: on the same DEF, rules and cut
+   resistances, the router's extraction reads the clock nets under a
+   non-default rule 13 to 26% above OpenRCX, and a few Metal5 nets up to 32%,
+   while OpenROAD with the flow's rules wrote sign-off's SPEF exactly.
+   Extracting by OpenRCX brought that path within 0.038 ns.
+3. The rest was the reference pin: the flow times both corners in one
+   session with one pin for both, sign-off each corner alone with its own.
+   With the pin of each corner (``top-report-1``) every figure agrees within
+   0.001 ns.
+
+The repairs still time on the router's own extraction and the committed
+port delays. Their view of the layout is the release 1.1 flow's column,
+which the routed repair's setup margin of 0.40 ns covers; moving the
+repairs onto OpenRCX would change the layout, and is left to the next
+layout change.
+
+Earlier attempts, each leaving the function-mode setup apart: sign-off's
+cut resistances and corner scaling in every estimate and extraction,
+extraction settings (neighbour reach, context depth, older engines), and
+the committed constraints without the flow's own bounds in the final
+report.
 
 Open
 ----
@@ -316,5 +341,4 @@ Open
 * ``make signoff`` from a clean checkout, ``signoff run --release`` and
   ``make handoff`` have not been run to their end on ``top-route-28``. Each
   needs a whole top run, so they must start at the beginning of a session.
-* The flow's function-mode setup at the top against sign-off's (above).
 * The flow still does not time the typical corner.

@@ -69,6 +69,9 @@ top-release-6        6526281  --release           --       --       --          
 clean-signoff-6      e23164b  make signoff        --       --       --              --        --   --
 top-route-28         5a4d522  GDS, sign-off       +0.449   0        +0.052          0         0    222,800
 top-figures-4        5a4d522  sign-off, no drc    +0.449   0        +0.052          --        --   222,800
+top-route-29         631af7a  GDS, sign-off       +0.334   0        +0.051          --        0    --
+top-figures-5        631af7a  sign-off, slack     +0.334   0        +0.051          --        --   --
+top-report-1         6d70960  final report        +0.448   0        +0.052          --        --   222,800
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Runs ``top-route-8`` to ``top-route-19`` were made in a working tree at
@@ -110,6 +113,15 @@ routing, which put the trunk's west quarter net back on TopMetal2 and cut
 the top's own power to 20.35 mW, so it replaces ``top-route-27`` as the
 release candidate; ``top-release-6`` and ``clean-signoff-6`` went on as
 runs of the extra DRC decks only.
+
+``top-route-29`` was made in a scratch checkout at the commit named, with the
+repairs on global and detailed routes moving the maximum output delays by
+the derates' spread (record *Clock trunk on TopMetal2*, section *Flow
+against sign-off*); ``top-figures-5`` is ``--only
+slack,clocks,electrical,power,corners`` on it, and the change was not kept.
+``top-report-1`` rebuilt the top from global routing at the commit named,
+bit for bit equal to ``top-route-28``, and is the final report of that
+commit on it; its slack is the flow's own, which equals sign-off's.
 
 Records:
 

@@ -97,6 +97,7 @@ $(TOP_RESULTS)/5_1_grt.odb: flow/scripts/top_port_hold.tcl
 $(TOP_VIEW_FILES): flow/scripts/corner_rc.tcl
 
 .PHONY: synth-top partition-views place-top early-top route-top flat-timing flat-timing-bad level-figures \
+  final-report-ports-bad \
   clock-breakdown
 
 synth-top: $(TOP_NETLIST)
@@ -138,6 +139,24 @@ flat-timing-bad: $(TOP_FINAL)
 	grep -E "^worst slack max|^FLAT TIMING" $(FLAT_REPORTS)/bad/func_fast.txt
 	export FLAT_SRAM_SLEW_LIMIT=0.01; ! $(call flat-timing-run,func,slow,constraints/hcm_top.func.sdc,$(FLAT_REPORTS)/bad/slew_slow.txt)
 	grep -E "SRAM clock pin slew.*MISS|^FLAT TIMING" $(FLAT_REPORTS)/bad/slew_slow.txt
+
+# PORT DELAY READER OF THE FINAL REPORT
+# The top's final report sets every port delay again from the lines that the
+# flow wrote (flow/scripts/top_port_delays.tcl). It must read all three of a
+# well-formed file, and stop with its own message on a line without a
+# reference pin and on a file without any port delay.
+$(TOP_BUILD)/port_delays/%.log: tests/cases/port_delays/%.sdc scripts/port_delays_probe.tcl flow/scripts/top_port_delays.tcl
+	mkdir -p $(@D)
+	PORT_DELAY_SDC=$< timeout 60 openroad -no_init -no_splash -exit scripts/port_delays_probe.tcl > $@.part 2>&1; echo "exit $$?" >> $@.part
+	mv $@.part $@
+
+final-report-ports-bad: $(addprefix $(TOP_BUILD)/port_delays/,read.log unread.log empty.log)
+	grep -x "PORT DELAYS READ: 3 from tests/cases/port_delays/read.sdc" $(TOP_BUILD)/port_delays/read.log
+	grep -x "exit 0" $(TOP_BUILD)/port_delays/read.log
+	grep "^\[ERROR FLW-0987\] unread port delay" $(TOP_BUILD)/port_delays/unread.log
+	grep -x "exit 1" $(TOP_BUILD)/port_delays/unread.log
+	grep "^\[ERROR FLW-0986\] no port delay" $(TOP_BUILD)/port_delays/empty.log
+	grep -x "exit 1" $(TOP_BUILD)/port_delays/empty.log
 
 early-top: $(TOP_NETLIST) $(TOP_VIEWS_IF_PLACED)
 	signoff run signoff/hcm_top.toml --early $(TOP_EARLY_INPUT) --out build/signoff_early/hcm_top

@@ -47,6 +47,9 @@ step metal-rule-fails make metal-rule-bad
 # KIT DRC RUNNER AND MARKER COUNT ON THE SAME PATCHES
 step kit-drc-fails make drc-kit-bad
 
+# PORT DELAY READER OF THE TOP'S FINAL REPORT ON GOOD AND BAD FILES
+step final-report-ports make final-report-ports-bad
+
 # FOUR-STATE RESET CHECK
 step reset-xcheck make xcheck
 step reset-xcheck-fails make xcheck-bad

@@ -412,7 +412,10 @@ Hand-off views
 ``make handoff`` runs after ``make signoff`` and writes the views below into
 ``build/handoff``, with ``manifest.txt`` holding the SHA-256 of every file and
 ``source.txt`` the commit and the sign-off verdict of each level. The
-hand-off of release 1.1 has not been made yet. For release 1.0 every view
+hand-off of release 1.1 has not been made yet: it reads the verdict of the
+top's whole sign-off run, and on the release 1.1 layouts that run has not
+ended (see the run table, runs ``clean-signoff-9`` and ``top-release-8``).
+For release 1.0 every view
 comes from the layouts of ``top-route-5`` and
 ``partition-route-5`` as rebuilt by ``clean-signoff-3`` at commit
 ``223ec32``. Run ``handoff-1`` is ``make handoff`` in that same checkout,

@@ -327,18 +327,24 @@ Open
 * The top's whole sign-off run. The top holds fewer than 10,000 cells of
   its own, so sign-off runs the kit's extra DRC rules on every whole run of
   it and at a release; release 1.0 (10,334 cells) left them out. Four of the
-  six extra decks end without a marker within 15 minutes each. The other
+  six extra decks end without a marker within 30 minutes each. The other
   two, the front-end deck and the latch-up deck, run flat on one core each.
   On ``top-route-24`` (``top-release-5``) the front-end deck ended after
   12,055 s (3 h 21 min) with no marker in 179 rules; the latch-up deck had
-  not ended after 4 h 0 min when the session's runs were stopped, nor had
-  either deck on ``top-route-27`` (``top-release-6``, ``clean-signoff-6``,
-  started 45 and 60 minutes later). So drc, levels, goals, faults and record
-  are not decided at the top. Every other check of those runs passed. The main rules mark M2.a and M2.b at a 5 nm router
-  patch of each partition copy, which sign-off's own copy of the GDS keeps
-  without the via metal that it fills against (``signoff/pending``;
-  ``make metal-rule-top`` reads the merged GDS and finds no marker).
-* ``make signoff`` from a clean checkout, ``signoff run --release`` and
-  ``make handoff`` have not been run to their end on ``top-route-28``. Each
-  needs a whole top run, so they must start at the beginning of a session.
+  not ended after 4 h 0 min, nor had either deck on ``top-route-27``
+  (``top-release-6``, ``clean-signoff-6``). On ``top-route-28`` as rebuilt
+  from a clean checkout neither deck had ended after 4 h 51 min
+  (``clean-signoff-9``) and 4 h 47 min (``top-release-8``), when the runs
+  were stopped. So drc, levels, goals, faults and record are not decided at
+  the top. Every other check of those runs passed.
+* ``signoff run --release`` of the top cannot pass with sign-off 1.6d: the
+  main rules mark M2.a and M2.b at a 5 nm router patch of each partition
+  copy, which sign-off's own copy of the GDS keeps without the via metal
+  that it fills against (``signoff/pending``; ``make metal-rule-top`` reads
+  the merged GDS and finds no marker), and a release allows no open row.
+* ``make handoff`` has not been run on the release 1.1 layouts: it reads the
+  verdict of the top's whole run.
+* The repairs before the final report still time on the router's own
+  extraction and one reference pin for both corners; moving them onto
+  OpenRCX and the reference pin of each corner would change the layout.
 * The flow still does not time the typical corner.

@@ -72,6 +72,12 @@ top-figures-4        5a4d522  sign-off, no drc    +0.449   0        +0.052      
 top-route-29         631af7a  GDS, sign-off       +0.334   0        +0.051          --        0    --
 top-figures-5        631af7a  sign-off, slack     +0.334   0        +0.051          --        --   --
 top-report-1         6d70960  final report        +0.448   0        +0.052          --        --   222,800
+top-release-7        631af7a  --release, stopped  --       --       --              --        --   --
+clean-signoff-7      631af7a  make signoff, stop  --       --       --              --        --   --
+clean-signoff-8      a8451ea  make signoff, stop  --       --       --              --        --   --
+clean-signoff-9      4aa6ec7  make signoff, stop  +0.449   0        +0.052          0         0    222,800
+partition-release-5  4aa6ec7  --release, PASS     +2.004   0        +0.082          0         0    245,973
+top-release-8        4aa6ec7  --release, stopped  +0.449   0        +0.052          --        --   --
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Runs ``top-route-8`` to ``top-route-19`` were made in a working tree at
@@ -122,6 +128,48 @@ slack,clocks,electrical,power,corners`` on it, and the change was not kept.
 ``top-report-1`` rebuilt the top from global routing at the commit named,
 bit for bit equal to ``top-route-28``, and is the final report of that
 commit on it; its slack is the flow's own, which equals sign-off's.
+
+``top-release-7`` is the release run of the top on ``top-route-28``, in the
+main build at the commit named, and ``clean-signoff-7`` and
+``clean-signoff-8`` are ``make signoff`` from clean checkouts of the commits
+named; all three were ended when the machine was restarted, about two hours
+in. Both clean checkouts had rebuilt the partition and the top bit for bit
+equal to ``partition-route-6`` and ``top-route-28`` (DEF MD5 ``de7b8112``
+and ``3a81925e``), and the partition's whole run gave SIGNOFF PASS in both.
+In ``top-release-7`` every check through lvs had passed, and drc's main
+rules marked M2.a and M2.b four times each again (``signoff/pending``); the
+extra decks 1, 2, 3 and 5 had ended without a marker, and the front-end and
+latch-up decks were still running after 2 h 18 min.
+
+``clean-signoff-9`` is ``make signoff`` from a clean checkout of the commit
+named, with an empty home folder and an empty build folder. It rebuilt both
+levels to GDS in 11 minutes, bit for bit equal to ``partition-route-6`` and
+``top-route-28`` (DEF MD5 ``de7b8112`` and ``3a81925e``), and the
+partition's whole run gave SIGNOFF PASS. The top's final report in that run
+is the same, figure for figure, as ``top-report-1``. The project's own
+checks were run beside the top's whole run in the same checkout, on the
+same layouts and sign-off parasitics: ``make flat-timing`` (all four modes
+and corners pass, 768 partition pins timed), ``make level-figures``,
+``make scan-shift`` (all four chains), ``make xcheck``, ``make bench``,
+``make bench-one-lane``, ``make antenna-top`` (0 markers in 31 rules),
+``make metal-area-top``, ``make metal-rule-top`` (no marker at the four
+copies), ``make clock-breakdown`` (250 hold buffers) and ``make pin-orders``
+(all four orders equal to ``pins/``) all passed. ``partition-release-5``
+is the partition's release run on the same build: SIGNOFF PASS in about 14
+minutes, 4 threads. ``top-release-8`` is the top's release run on the same
+build, started four minutes after the top's whole run. In both top runs
+every check through lvs and mutants passed (slack, setup +0.449 ns and hold
++0.052 ns as in ``top-figures-4``; the excerpt file of the top's release run
+beside this table), and in drc the main
+rules marked M2.a and M2.b four times each again, while the front and wells
+decks and the extra decks 1, 2, 3 and 5 ended within 30 minutes without a
+marker. The front-end and latch-up extra decks had not ended after 4 h
+51 min (whole run) and 4 h 47 min (release run), when both runs were
+stopped to land the session's records, so neither run reached its verdict,
+``make signoff`` did not reach its own checks (run beside it instead, as
+above), and ``make handoff``, which reads the top's whole-run verdict, was
+not run.
+
 
 Records:
 

@@ -25,19 +25,25 @@ The clock trunk of release 1.1 round the centre tap of the north band (run
 nets red, other nets blue. The trunk runs in the gaps between the TopMetal2
 supply straps and drops to its repeaters on TopMetal1.
 
-## Release 1.1 (in progress)
+## Release 1.1 (candidate, commit `4aa6ec7`)
 
 Release 1.1 rebuilds the top's clock trunk on TopMetal2 with five repeaters
 to each partition pin, hangs the merge output stage from one tap, stops the
 hold repair at its margin, times every corner of the flow on sign-off's
-parasitics, and keeps the top's pins at the positions handed off with
-release 1.0 (run records *Clock trunk on TopMetal2* and *Corner
-parasitics*). It is not released yet. The figures below come from the
-layouts `partition-route-6` and `top-route-28`, built at commit `5a4d522`
-(later commits change no flow output): the partition's whole sign-off run
-gives SIGNOFF PASS, and the top's figures are from sign-off with every
-check but drc and faults (run `top-figures-4`, at the same commit),
-`make flat-timing` and `make clock-breakdown` on that layout.
+parasitics, reads the top's final report as sign-off reads each corner, and
+keeps the top's pins at the positions handed off with release 1.0 (run
+records *Clock trunk on TopMetal2* and *Corner parasitics*). The candidate
+is commit `4aa6ec7`: `make signoff` from a clean checkout of it rebuilt
+both levels bit for bit equal to `partition-route-6` and `top-route-28`
+(run `clean-signoff-9`). The partition gives SIGNOFF PASS in its whole run
+and in `signoff run --release` (run `partition-release-5`). At the top,
+the whole run and the release run (`top-release-8`) passed every check
+through lvs and mutants, and were stopped in drc before their verdicts
+(below).
+The figures below come from those layouts: the top's from sign-off with
+every check but drc and faults (run `top-figures-4`, at commit `5a4d522`,
+whose flow output is the same), `make flat-timing` and
+`make clock-breakdown`.
 
 | Figure | Release 1.0 | Release 1.1 target | Release 1.1 (`top-route-28`) |
 |---|---|---|---|
@@ -46,7 +52,7 @@ check but drc and faults (run `top-figures-4`, at the same commit),
 | Least hold share left at a partition pin, flat timing, both corners and modes | 0.009 ns | at least 0.030 ns | 0.057 ns (fast), 0.187 ns (slow) |
 | Top setup at sign-off, slow corner | +0.489 ns | at least +0.30 ns | +0.449 ns |
 | Top's own power at sign-off (its figure less its four partitions) | 20.44 mW | at most 20.4 mW, stated | 20.35 mW |
-| Flow's final slack against sign-off's, each level, corner and check | up to 0.36 ns apart | within 0.05 ns | partition within 0.027 ns; top hold within 0.034 ns; top setup 0.069 ns (function, slow) and 0.126 ns (function, fast) apart, shift within 0.048 ns; open |
+| Flow's final slack against sign-off's, each level, corner and check | up to 0.36 ns apart | within 0.05 ns | partition within 0.027 ns; top within 0.001 ns (final report of `4aa6ec7`, the same as `top-report-1`) |
 | Register clock spread over both levels, slow / fast | 0.831 / 0.384 ns | reported | 0.363 / 0.231 ns |
 | Top's placed cells (less fill, taps and partitions) | 10,334 | reported | 8,914 |
 
@@ -54,21 +60,33 @@ Flat timing meets at both corners in both modes (setup +0.393 ns slow, hold
 +0.052 ns fast) with every partition pin inside its shares, the scan shift
 passes through all four chains, and the pin orders of all three edges of
 the top and of the partition compare equal to `pins/` (`make pin-orders`).
+Each of the project's own checks passed again on the layouts that
+`clean-signoff-9` rebuilt (run table).
 
 Open for release 1.1:
 
-- the top's whole sign-off runs, the release runs and the hand-off on these
-  layouts. With fewer than 10,000 cells of its own, the top gets the kit's
-  extra DRC rules on every whole run, and two of their decks run for hours
-  on one core each (see the run table and the record's *Open*);
-- the main rules mark M2.a and M2.b at a 5 nm router patch in sign-off's
-  own copy of the GDS (`signoff/pending`, tool rows; `make metal-rule-top`
-  reads the merged GDS and stands in);
-- the flow's setup at the top against sign-off's. The router's timer reads
-  output paths low by the derates' spread over the reference pin's
-  arrival. Moving the output delays by that spread brought a scratch report
-  within 3 ps of sign-off, but the repair would have to carry it too, which
-  changes the layout (four attempts in the run record).
+- `signoff run --release` of the top cannot pass with sign-off 1.6d, which
+  is still the machine's version: a release allows no open row, and drc's
+  main rules mark M2.a and M2.b four times each at a 5 nm router patch that
+  sign-off's own copy of the GDS keeps without the via metal it fills
+  against (`signoff/pending`, tool rows; `make metal-rule-top` reads the
+  merged GDS and stands in, no marker). Seen again in `top-release-8` and
+  `clean-signoff-9`.
+- the top's whole run and release run on these layouts: two of the kit's
+  extra DRC decks, which sign-off runs on every whole run of a top under
+  10,000 cells of its own, had not ended after 4 h 51 min (front-end and
+  latch-up, one core each) when the runs were stopped; the other decks
+  ended without a marker (`signoff/pending`, row `drc-extra-top`).
+- `make handoff` on these layouts, which reads the top's whole-run verdict
+  and so waits for that run to end. Release 1.0's hand-off stands.
+
+The flow's final slack at the top, which the final report of commit
+`5a4d522` read up to 0.126 ns from sign-off's, now equals sign-off's
+within 0.001 ns at every mode, corner and check: the final report
+extracts each corner by OpenRCX and sets the port delays from the reference
+pin of that corner alone (record *Clock trunk on TopMetal2*, section *Flow against sign-off*). The
+repairs before it still time on the router's own extraction, which reads
+the trunk nets higher; their 0.40 ns setup margin covers that.
 
 ## Release 1.0
 
@@ -206,6 +224,7 @@ measurement of our own; sign-off's clock check holds clock-pin slew to
 | `make route-partition`, `make views-partition` | the partition to GDS, and its views |
 | `make route-top` | the top to GDS |
 | `make flat-timing` | flat timing across both levels, with the slew at every partition and SRAM clock pin |
+| `make final-report-ports-bad` | the port delay reader of the top's final report on a good file and two bad ones |
 | `make clock-breakdown` | after sign-off of the top: its hold buffers and near-critical setup paths by path group, with where their clocks part |
 | `make level-figures` | utilization of each level, channels and bands |
 | `make scan-shift`, `make xcheck` | scan shift and four-state reset simulations |

@@ -17,6 +17,7 @@ BUILD := build
 -include mk/flow_partition.mk
 -include mk/flow_top.mk
 -include mk/signoff.mk
+-include mk/drc_windows.mk
 -include mk/handoff.mk
 
 .PHONY: help ci
@@ -32,6 +33,8 @@ help:
 	@echo "make signoff            every level to GDS, sign-off and own checks (outside CI)"
 	@echo "make antenna-top        the kit's antenna deck on the merged top GDS"
 	@echo "make drc-extra-top      the kit's extra DRC rules on the top, once on the final layout"
+	@echo "make drc-windows-run    the kit's DRC decks on overlapping windows of the merged top GDS"
+	@echo "make drc-windows-top    judges those windows against sign-off's rule list (after make signoff)"
 	@echo "make handoff            hand-off views of both levels, after make signoff"
 	@echo "make pin-orders         pin orders of both levels against the committed copies in pins/"
 

@@ -1,6 +1,9 @@
 # SIGN-OFF
 SIGNOFF_THREADS ?= 8
 
+# Each stand-in of a tool row leaves its last lines here for the hand-off
+STANDIN_DIR := $(BUILD)/standins
+
 .PHONY: early-partition function-partition function-top
 
 early-partition: $(PART_RESULTS)/3_place.def
@@ -50,12 +53,19 @@ signoff-partition: route-partition views-partition
 	signoff run signoff/hcm_partition.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/hcm_partition
 
 # A make of its own for the top, so that it sees the partition's routed views.
+# The windows of the DRC stand-in run beside sign-off's run of the top, which
+# spends most of its time on two single-core decks.
 signoff-top: signoff-partition
 	$(MAKE) --no-print-directory route-top
-	signoff run signoff/hcm_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/hcm_top
+	mkdir -p $(TOP_BUILD)
+	$(MAKE) --no-print-directory drc-windows-run > $(TOP_BUILD)/drc_windows_run.log 2>&1 & windows=$$!; \
+	  signoff run signoff/hcm_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/hcm_top; status=$$?; \
+	  wait $$windows || { tail -n 5 $(TOP_BUILD)/drc_windows_run.log; status=1; }; \
+	  exit $$status
 
 own-checks: signoff-top
-	$(MAKE) --no-print-directory flat-timing level-figures scan-shift xcheck bench bench-one-lane antenna-top metal-area-top metal-rule-top
+	$(MAKE) --no-print-directory flat-timing level-figures scan-shift xcheck bench bench-one-lane antenna-top metal-area-top metal-rule-top \
+	  drc-windows-top
 
 signoff: signoff-top own-checks
 
@@ -108,7 +118,9 @@ METAL_AREA_BAD := $(BUILD)/metal_area_bad
 .PHONY: metal-area-top metal-area-bad
 
 metal-area-top: $(TOP_RESULTS)/6_final.gds
-	$(PYTHON_EXE) scripts/metal_area_probe.py $< 30/0 0.144 0.6 0.1 $(METAL_AREA_POINTS)
+	mkdir -p $(STANDIN_DIR)
+	$(PYTHON_EXE) scripts/metal_area_probe.py $< 30/0 0.144 0.6 0.1 $(METAL_AREA_POINTS) | tee $(STANDIN_DIR)/$@.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
 
 metal-area-bad:
 	mkdir -p $(METAL_AREA_BAD)
@@ -125,7 +137,9 @@ METAL_RULE_BAD := $(BUILD)/metal_rule_bad
 .PHONY: metal-rule-top metal-rule-bad
 
 metal-rule-top: $(TOP_RESULTS)/6_final.gds
-	$(PYTHON_EXE) scripts/metal_rule_probe.py $< 10/0 0.2 0.21 0.3 $(METAL_RULE_POINTS)
+	mkdir -p $(STANDIN_DIR)
+	$(PYTHON_EXE) scripts/metal_rule_probe.py $< 10/0 0.2 0.21 0.3 $(METAL_RULE_POINTS) | tee $(STANDIN_DIR)/$@.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
 
 metal-rule-bad:
 	mkdir -p $(METAL_RULE_BAD)

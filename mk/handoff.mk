@@ -5,7 +5,13 @@
 # between each edge and the nearest cell or supply shape.
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: handoff pin-orders pin-orders-write pin-orders-update pin-orders-bad
+# A level hands off at SIGNOFF PASS, or at SIGNOFF OPEN when each open item
+# sits under a tool row of signoff/pending and each of its stand-ins, listed
+# in signoff/standins.csv, passed in this build.
+HANDOFF_STANDINS := signoff/standins.csv
+HANDOFF_REPORTS := $(BUILD)/signoff/hcm_top/report.json $(BUILD)/signoff/hcm_partition/report.json
+
+.PHONY: handoff handoff-verdict-bad pin-orders pin-orders-write pin-orders-update pin-orders-bad
 
 # The parasitics are sign-off's extraction of each corner, so the hand-off
 # follows a whole sign-off run of both levels. The SDCs count the budgets
@@ -13,6 +19,7 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # so sign-off's resolved copy of each mode and corner, which names its
 # reference pin and needs nothing else, goes along with them.
 handoff: $(TOP_HANDOFF_VIEW_FILES) $(PART_VIEW_FILES) pin-orders
+	python3 scripts/handoff_verdict.py $(HANDOFF_STANDINS) . $(HANDOFF_REPORTS)
 	rm -rf $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc edges)
 	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc edges)
 	$(call edge-margin,$(TOP_RESULTS)/6_final.odb,$(HANDOFF)/edges/hcm_top_edges.csv)
@@ -40,12 +47,10 @@ handoff: $(TOP_HANDOFF_VIEW_FILES) $(PART_VIEW_FILES) pin-orders
 	  done; \
 	done
 	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . ':!pins' || echo ' with uncommitted changes')"; \
-	  for level in top partition; do \
-	    echo "hcm_$$level sign-off $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
-	      $(BUILD)/signoff/hcm_$$level/report.json)"; \
-	  done; } > $(HANDOFF)/source.txt
+	  python3 scripts/handoff_verdict.py $(HANDOFF_STANDINS) . $(HANDOFF_REPORTS); } > $(HANDOFF)/source.txt \
+	  || { cat $(HANDOFF)/source.txt; exit 1; }
 	cat $(HANDOFF)/source.txt
-	cd $(HANDOFF) && find gds lef lib netlist spef sdc pins edges -type f ! -name "*.log" | sort | xargs sha256sum > manifest.txt
+	cd $(HANDOFF) && { sed 's/^/# /' source.txt; find gds lef lib netlist spef sdc pins edges -type f ! -name "*.log" | sort | xargs sha256sum; } > manifest.txt
 	cat $(HANDOFF)/manifest.txt
 
 # PIN ORDERS
@@ -88,3 +93,12 @@ pin-orders-bad: pin-orders-write
 	  FNR == 3 { $$3 = second } FNR == 4 { $$3 = first } { print }' \
 	  pins/hcm_top_north.csv pins/hcm_top_north.csv > $(PIN_BAD)/hcm_top_north.csv
 	! { $(call pin-compare,$(PIN_BAD)); }
+
+# An open item under a row that is not a tool row must stop the hand-off.
+VERDICT_CASES := tests/cases/handoff_verdict
+
+handoff-verdict-bad:
+	python3 scripts/handoff_verdict.py $(VERDICT_CASES)/standins.csv . $(VERDICT_CASES)/open_tool.json $(VERDICT_CASES)/pass.json
+	! python3 scripts/handoff_verdict.py $(VERDICT_CASES)/standins.csv . $(VERDICT_CASES)/open_not_tool.json $(VERDICT_CASES)/pass.json
+	! python3 scripts/handoff_verdict.py $(VERDICT_CASES)/standins.csv . $(VERDICT_CASES)/open_tool.json $(VERDICT_CASES)/fail.json
+	! python3 scripts/handoff_verdict.py $(VERDICT_CASES)/standins_fail.csv . $(VERDICT_CASES)/open_tool.json $(VERDICT_CASES)/pass.json

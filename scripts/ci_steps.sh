@@ -50,6 +50,9 @@ step kit-drc-fails make drc-kit-bad
 # PORT DELAY READER OF THE TOP'S FINAL REPORT ON GOOD AND BAD FILES
 step final-report-ports make final-report-ports-bad
 
+# HAND-OFF VERDICT ON AN OPEN ITEM THAT IS NOT A TOOL ROW
+step handoff-verdict-fails make handoff-verdict-bad
+
 # FOUR-STATE RESET CHECK
 step reset-xcheck make xcheck
 step reset-xcheck-fails make xcheck-bad

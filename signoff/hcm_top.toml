@@ -1,6 +1,10 @@
 include = "signoff/hcm_top.limits.toml"
 design = "designs/hcm_top.json"
-patience = 4
+# The kit's extra front-end and latch-up decks do not end on sign-off's copy of
+# this top (record Top DRC run time), so waiting longer decides nothing. At 1
+# they stop at sign-off's 180 minutes, and a whole run ends in about 3 h 10 min
+# with room for the release run in the same working session.
+patience = 1
 
 [vars]
 layout = "build/hcm_top/results/6_final.def"

@@ -11,7 +11,20 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_STANDINS := signoff/standins.csv
 HANDOFF_REPORTS := $(BUILD)/signoff/hcm_top/report.json $(BUILD)/signoff/hcm_partition/report.json
 
-.PHONY: handoff handoff-verdict-bad pin-orders pin-orders-write pin-orders-update pin-orders-bad
+# OUTLINES OF RELEASE 1.0
+# The neighbours of release 1.0 were laid out round these outlines, in um.
+# The committed pin orders in pins/ are those of release 1.0 as well.
+RELEASE_1_0_TOP_OUTLINE := 6192.200 x 1238.440
+RELEASE_1_0_PARTITION_OUTLINE := 1516.800 x 1008.440
+
+# $(call outline-compare,DEF,OUTLINE)
+define outline-compare
+outline=$$(awk '$$1 == "UNITS" { unit = $$4 } $$1 == "DIEAREA" { printf "%.3f x %.3f", ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit }' $(1)); \
+if [ "$$outline" = "$(2)" ]; then echo "OUTLINE PASS: $(1) $$outline um"; \
+else echo "OUTLINE FAIL: $(1) is '$$outline' um, release 1.0 was $(2)"; exit 1; fi
+endef
+
+.PHONY: handoff handoff-verdict-bad outline-bad pin-orders pin-orders-write pin-orders-update pin-orders-bad
 
 # The parasitics are sign-off's extraction of each corner, so the hand-off
 # follows a whole sign-off run of both levels. The SDCs count the budgets
@@ -20,6 +33,8 @@ HANDOFF_REPORTS := $(BUILD)/signoff/hcm_top/report.json $(BUILD)/signoff/hcm_par
 # reference pin and needs nothing else, goes along with them.
 handoff: $(TOP_HANDOFF_VIEW_FILES) $(PART_VIEW_FILES) pin-orders
 	python3 scripts/handoff_verdict.py $(HANDOFF_STANDINS) . $(HANDOFF_REPORTS)
+	$(call outline-compare,$(TOP_RESULTS)/6_final.def,$(RELEASE_1_0_TOP_OUTLINE))
+	$(call outline-compare,$(PART_RESULTS)/6_final.def,$(RELEASE_1_0_PARTITION_OUTLINE))
 	rm -rf $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc edges)
 	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc edges)
 	$(call edge-margin,$(TOP_RESULTS)/6_final.odb,$(HANDOFF)/edges/hcm_top_edges.csv)
@@ -102,3 +117,10 @@ handoff-verdict-bad:
 	! python3 scripts/handoff_verdict.py $(VERDICT_CASES)/standins.csv . $(VERDICT_CASES)/open_not_tool.json $(VERDICT_CASES)/pass.json
 	! python3 scripts/handoff_verdict.py $(VERDICT_CASES)/standins.csv . $(VERDICT_CASES)/open_tool.json $(VERDICT_CASES)/fail.json
 	! python3 scripts/handoff_verdict.py $(VERDICT_CASES)/standins_fail.csv . $(VERDICT_CASES)/open_tool.json $(VERDICT_CASES)/pass.json
+
+# A die one grid step wider than release 1.0's must fail the outline compare.
+outline-bad:
+	printf 'UNITS DISTANCE MICRONS 2000 ;\nDIEAREA ( 0 0 ) ( 12384410 2476880 ) ;\n' > $(BUILD)/outline_bad.def
+	! ( $(call outline-compare,$(BUILD)/outline_bad.def,$(RELEASE_1_0_TOP_OUTLINE)) )
+	printf 'UNITS DISTANCE MICRONS 2000 ;\nDIEAREA ( 0 0 ) ( 12384400 2476880 ) ;\n' > $(BUILD)/outline_good.def
+	$(call outline-compare,$(BUILD)/outline_good.def,$(RELEASE_1_0_TOP_OUTLINE))

@@ -52,6 +52,7 @@ step final-report-ports make final-report-ports-bad
 
 # HAND-OFF VERDICT ON AN OPEN ITEM THAT IS NOT A TOOL ROW
 step handoff-verdict-fails make handoff-verdict-bad
+step handoff-outline-fails make outline-bad
 
 # FOUR-STATE RESET CHECK
 step reset-xcheck make xcheck

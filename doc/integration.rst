@@ -411,19 +411,32 @@ Hand-off views
 
 ``make handoff`` runs after ``make signoff`` and writes the views below into
 ``build/handoff``, with ``manifest.txt`` holding the SHA-256 of every file and
-``source.txt`` the commit and the sign-off verdict of each level. The
-hand-off of release 1.1 has not been made yet: it reads the verdict of the
-top's whole sign-off run, and on the release 1.1 layouts that run has not
-ended (see the run table, runs ``clean-signoff-9`` and ``top-release-8``).
-For release 1.0 every view
-comes from the layouts of ``top-route-5`` and
+``source.txt`` the commit and the sign-off verdict of each level. It takes a
+level at SIGNOFF PASS, or at SIGNOFF OPEN when every open item stands under
+a tool row of ``signoff/pending`` and each stand-in listed for it in
+``signoff/standins.csv`` passed in the same build. It writes those rows and
+the stand-ins' last lines into ``source.txt`` and the head of the manifest,
+and stops on FAIL, ERROR or any other open item.
+
+Release 1.1 is handed off from commit ``9d3f8a3`` on the layouts of
+``top-route-28`` and ``partition-route-6`` as rebuilt by
+``clean-signoff-10``. The partition gives SIGNOFF PASS. The top gives
+SIGNOFF OPEN, with drc's run item open under the tool row
+``hcm_top:drc:run``, as the two extra decks stop at sign-off's 180 minutes. ``make
+drc-windows-top`` stands in for the top's DRC (the kit's main and extra
+decks on the merged GDS in 124 windows) and ``make metal-rule-top`` for the
+two Metal2 rules (record *Top DRC run time*). Release 1.0 is the last
+release whose top gives SIGNOFF PASS. Run ``handoff-2`` is ``make handoff``
+in the checkout of ``clean-signoff-10``, brought forward to commit
+``e2ea366``, which changes only the hand-off's own scripts and the CI steps.
+It compared the outline of both levels and the positions and orders of the
+four pin files equal to release 1.0's and wrote 40 files. Its manifest is committed as the hand-off manifest in the run
+records.
+
+For release 1.0 every view comes from the layouts of ``top-route-5`` and
 ``partition-route-5`` as rebuilt by ``clean-signoff-3`` at commit
-``223ec32``. Run ``handoff-1`` is ``make handoff`` in that same checkout,
-brought forward to commit ``30252a2``, which changes only documents, the
-committed pin orders and the hand-off's own scripts: it rebuilt nothing,
-compared the three pin orders equal, read both verdicts as SIGNOFF PASS and
-wrote 39 files. Its manifest is committed as the hand-off manifest in the
-run records.
+``223ec32`` (run ``handoff-1``, at commit ``30252a2``, SIGNOFF PASS at both
+levels, 39 files).
 
 .. list-table::
    :header-rows: 1
@@ -476,35 +489,33 @@ Open
   sign-off 1.6d (run ``antenna-retry-1``), the check still ignores that
   metal. The kit's antenna deck, unchanged, on the merged top GDS stands in
   and finds no marker (``make antenna-top``).
-* Sign-off counts only the top's own cells, 8,914 on ``top-route-28``. That
-  is below 10,000, so it runs the kit's extra DRC rules on every whole run of
-  the top, which release 1.0 at 10,334 cells left out (``signoff/pending``,
-  row ``drc-extra-top``). It checks the top on its own copy of the GDS, in
-  which the partitions keep only part of their shapes. In the whole run of
-  ``top-route-20`` the main rules M2.a and M2.b marked a 5 nm Metal2 patch
-  of the partition's router at each partition copy, which the copy keeps
-  without the Via2 metal that the patch fills against (rows
-  ``hcm_top:drc:rule/M2.a`` and ``hcm_top:drc:rule/M2.b``). In the merged GDS
-  the patch and the via metal form one plain shape, and ``make
-  metal-rule-top`` finds no width or space marker at the four copies of
-  ``top-route-28``. In release 1.0 the same cut made rule M3.d mark the
-  Metal3 landing at ``u_partition1/res_data[60]``. In the merged GDS of
-  ``top-route-28`` that landing measures 0.1449 um2 against 0.144 at all four
-  copies (``make metal-area-top``). Sign-off's DRC has not been run on
-  ``top-route-28`` (run ``top-figures-4`` leaves it out), and the whole run
-  of ``top-route-20`` was stopped after 3 h 20 min with two of the six extra
-  decks unfinished, so the top's DRC is not decided.
+* The top's DRC is not signed off. Sign-off counts only the top's own
+  cells, 8,914 on ``top-route-28``, under its 10,000, so it runs the kit's
+  extra DRC rules on every whole run of the top and at a release. Their
+  front-end and latch-up decks do not end on sign-off's copy of the top, and
+  with ``patience = 1`` they stop at 180 minutes (``signoff/pending``, row
+  ``hcm_top:drc:run``; record *Top DRC run time*). ``make drc-windows-top``
+  stands in: the kit's main and extra decks, unchanged, on the merged GDS in
+  124 overlapping windows, which passed with no marker in 862 rules (run
+  ``clean-signoff-10``).
+* Sign-off's copy of the top keeps a 5 nm Metal2 patch of the partition's
+  router at each partition copy without the Via2 metal that the patch fills
+  against, and its main rules mark M2.a and M2.b there (rows
+  ``hcm_top:drc:rule/M2.a`` and ``M2.b``). In the merged GDS the two form
+  one plain shape, and ``make metal-rule-top`` finds no width or space
+  marker at the four copies. In release 1.0 the same cut made rule M3.d mark
+  the Metal3 landing at ``u_partition1/res_data[60]``, which measures
+  0.1449 um2 against 0.144 at all four copies in the merged GDS (``make
+  metal-area-top``).
 * Three mutant survivors remain, two at the top (sign-off of
   ``top-figures-4``) and one at the partition (``partition-route-6``), see
   record *Mutant survivors*. None changes what the strip does at its pins in
   function mode.
-* The flow's final report reads function-mode setup at the top 0.07 ns
-  apart from sign-off at the slow corner (+0.380 against +0.449 ns) and
-  0.13 ns at the fast corner (+1.009 against +1.135 ns), against a target of
-  0.05 ns. Hold agrees within 0.034 ns. The flow's worst is an output path,
-  which the router's timer reads low by about the derates' spread over the
-  reference pin's arrival (record *Clock trunk on TopMetal2*, section "Flow
-  against sign-off"). The figures in these notes are sign-off's.
+* The flow's final report at the top equals sign-off's slack within
+  0.001 ns at every mode, corner and check. The repairs before it still time
+  on the router's own extraction, which reads the trunk nets higher, and the
+  flow does not time the typical corner. The figures in these notes are
+  sign-off's.
 * The parent's own drop up to the ends of the TopMetal2 straps is not known
   here. With the straps fed only at their ends the strip uses 1.50% of the
   3% on VDD (``top-ir-end-fed-4``, see Power).

@@ -78,6 +78,17 @@ clean-signoff-8      a8451ea  make signoff, stop  --       --       --          
 clean-signoff-9      4aa6ec7  make signoff, stop  +0.449   0        +0.052          0         0    222,800
 partition-release-5  4aa6ec7  --release, PASS     +2.004   0        +0.082          0         0    245,973
 top-release-8        4aa6ec7  --release, stopped  +0.449   0        +0.052          --        --   --
+drc-time-1           4aa6ec7  cut-out deck times  --       --       --              --        --   --
+drc-time-2           4aa6ec7  cut-out deck times  --       --       --              --        --   --
+drc-time-3           4aa6ec7  cut-out deck times  --       --       --              --        --   --
+drc-windows-trial-1  trial    4 windows           --       --       --              --        0    --
+drc-windows-trial-2  trial    16 windows          --       --       --              --        0    --
+drc-windows-trial-3  trial    2 windows, 2 modes  --       --       --              --        0    --
+clean-signoff-10     9d3f8a3  make signoff, OPEN  +0.449   0        +0.052          0         0    222,800
+partition-release-6  9d3f8a3  --release, PASS     +2.004   0        +0.082          0         0    245,973
+top-release-9        9d3f8a3  --release, FAIL     +0.449   0        +0.052          --        --   --
+drc-windows-bad-1    9d3f8a3  3 window copies     --       --       --              --        --   --
+handoff-2            e2ea366  make handoff        +0.449   0        +0.052          --        --   --
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Runs ``top-route-8`` to ``top-route-19`` were made in a working tree at
@@ -170,6 +181,51 @@ stopped to land the session's records, so neither run reached its verdict,
 above), and ``make handoff``, which reads the top's whole-run verdict, was
 not run.
 
+``drc-time-1`` to ``drc-time-3`` time sign-off's front-end and latch-up
+extra decks, as its run wrote them, on cut-outs of its checked copy from
+``top-release-8`` (record *Top DRC run time*, about 65 minutes on up to 11
+cores). ``drc-windows-trial-1`` to ``-3`` ran the windowed DRC in a working
+tree before commit ``28a2a6e``, on the merged GDS of ``top-route-28``: four
+windows at two to four jobs, 16 windows at eight jobs (292 to 519 s each),
+and a north band window and an SRAM window in deep and in flat mode. None
+counted a marker in a core. ``drc-windows-bad-1`` is ``make
+drc-windows-bad`` in the checkout of ``clean-signoff-10``, against the rules
+of that run's drc folder: the untouched window copy passed (862 rules, no
+marker in its core), the copy without one tie failed with 11 LU.a markers
+and the copy with a Metal2 sliver with M2.a and M2.d.
+
+``clean-signoff-10`` is ``make signoff`` from a clean checkout of the release
+1.1 commit, with an empty home folder and an empty build folder, started
+71 minutes into a working session. It ended in 3 h 41 min with exit 0. It
+rebuilt both levels bit for bit equal to ``partition-route-6`` and
+``top-route-28`` (DEF MD5 ``de7b8112`` and ``3a81925e``). The partition's
+whole run gave SIGNOFF PASS. The top's whole run gave SIGNOFF OPEN in
+3 h 6 min: 30 checks passed, and drc's only item, ``run``, stood open under
+the tool row ``hcm_top:drc:run`` after the front-end and latch-up extra
+decks stopped at 180 minutes (``patience = 1``). In that run the main
+rules' report marked M2.a and M2.b four times each again, and the wells,
+front and extra decks 1, 2, 3 and 5 ended without a marker. The windowed DRC
+ran beside it (1 h 42 min, eight cores), and every own check then passed:
+``make flat-timing`` (four modes and corners, 768 pins), ``make
+level-figures``, ``make scan-shift`` (four chains), ``make xcheck``,
+``make bench``, ``make bench-one-lane``, ``make antenna-top`` (0 markers in
+31 rules), ``make metal-area-top``, ``make metal-rule-top`` and ``make
+drc-windows-top`` (no marker in 862 rules over 124 windows, 4,096 off-grid
+pin markers inside the four 512x64 SRAMs listed apart). The whole run's
+output is in the excerpt file of the top's whole run beside this table.
+
+``partition-release-6`` and ``top-release-9`` are ``signoff run --release``
+in the same checkout, started beside the top's whole run with 4 threads
+each. The partition gave SIGNOFF PASS. The top gave SIGNOFF FAIL with 30
+checks passed and one failed item, drc's ``run`` under the tool row
+``hcm_top:drc:run``, since a release allows no open row (excerpt file of the
+top's release run beside this table). ``handoff-2`` is ``make handoff`` in
+the same checkout, brought forward to commit ``e2ea366``, which changes only
+the hand-off's scripts and the CI steps. It read the top's SIGNOFF OPEN with
+its one tool row and the windowed DRC's pass, the partition's SIGNOFF PASS,
+compared both outlines and all four pin files equal to release 1.0's, and
+wrote 40 files (hand-off manifest of release 1.1 beside this table).
+
 
 Records:
 
@@ -185,6 +241,7 @@ Records:
 * Hand-off runs (below)
 * Corner parasitics
 * Clock trunk on TopMetal2
+* Top DRC run time
 
 The release runs are ``signoff run --release`` on the layouts of
 ``partition-route-4`` and ``top-route-3``. The release leaves the partition's

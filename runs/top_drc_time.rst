@@ -95,3 +95,81 @@ What follows
 * ``make drc-windows-top`` stands in for sign-off's drc at the top. It runs
   the kit's main and extra decks on the merged GDS in overlapping windows
   (section Windowed DRC below).
+
+
+Windowed DRC
+------------
+
+``make drc-windows-top`` runs the kit's DRC runner, unchanged and read from
+the kit at run time, with the main rules and the extra rules and without the
+density rules, which judge fill over a whole chip. It checks the merged top
+GDS, with every partition drawn, in 124 windows. Each window core is 200 x
+309.61 um (a quarter of the die height), and the window adds a 55 um border,
+clipped to the die. The windows run eight at a time on one thread each, so
+eight cores are busy. A marker counts only when the centre of its box lies
+in its own window's core. Markers inside the kit's SRAMs are listed apart,
+since sign-off checks those macros as black boxes.
+
+The border comes from the longest reach of a rule on the layers that the
+design draws. That is TM2.bR of the main deck's TopMetal2 table, a 5 um
+space along a parallel run of more than 50 um, so 55 um. The next longest
+are Slt.c of the extra deck (30 um) and LU.a and LU.b (20 um). Rules that
+reach further (LBE, GatPoly no-fill, Passiv, dfpad, EdgeSeal, MIM and TRANS,
+up to 1,500 um) read only layers that the design does not draw, and the run
+fails if one of them is drawn. With a 55 um border every shape within reach
+of a core point lies inside the window, and the pieces that the cut makes
+lie at least 55 um from the core. Their markers, 1,000 to 9,300 per window,
+land outside the core and are not counted.
+
+The windows run flat. A deep report names each cell once with one example
+placement, so a marker in a cell placed many times could not be put in its
+core. Flat was also faster on the trial windows: 184 s against 251 s on a
+north band window, and 397 s against 566 s on a window over an SRAM (run
+``drc-windows-trial-3``).
+
+Every rule that sign-off's own drc run declares must be in every window's
+report. The declared set comes from sign-off's run folder, from the decks it
+wrote and the reports of the decks that ended, and is read once both runs
+have ended. The check fails on a missed rule, on a window that reaches its
+30-minute cap, on a runner crash, and on a missing, unreadable or empty
+report.
+
+Trial run ``drc-windows-trial-2`` checked 16 windows of the release GDS,
+eight at a time: 292 to 519 s each, no marker counted. The ten
+windows over the 512x64 SRAM of ``u_partition0`` together set apart exactly
+the 1,024 Metal1 pin shapes off the 5 nm grid that the kit's runner had
+found inside that SRAM, so no marker was lost or counted twice at a core
+edge. Fitted against window and SRAM area, all 124 windows take about
+90 minutes on eight cores.
+
+``make drc-windows-bad`` cuts one 60 um window among the top-level cells of
+the north band. The untouched copy passes (no marker in its core, 2,163
+outside it). The copy with the VDD rail tie removed over 60 um, whose middle
+20 um holds P+ Activ in the same NWell, fails with 11 LU.a markers. The copy
+with a 0.05 x 2 um Metal2 sliver fails with M2.a and M2.d. An empty
+sign-off folder, an unreadable report, a 40 um border, a 20 s cap, a crashed
+runner and a declared rule that no window runs each fail the run as well.
+
+A weakness remains. Rules that select whole polygons or nets, such as the
+interacting and covering selections and the net-based NWell spacing NW.b1,
+see only the window's piece of a polygon that the window cuts. A split net
+can only add markers, but a cut polygon could in principle hide one. We have
+not shown it either way beyond every window giving no marker in its core.
+
+
+Whole run
+---------
+
+In ``clean-signoff-10`` the windows ran beside sign-off's whole run and
+release run of the top and took 1 h 42 min on eight cores, 200 to 625 s a
+window (48,206 window-seconds in all). Every window ran all 862 rules that
+sign-off's run declares. No marker lay in a core. The 4,096 Metal1 pin
+shapes off the 5 nm grid inside the four 512x64 SRAMs, 1,024 in each, were
+listed apart.
+
+Sign-off's own drc in that run stopped at 180 minutes on the front-end and
+latch-up decks, as planned, and its open item is the row
+``hcm_top:drc:run``. The main rules' report marked M2.a and M2.b four times
+each again, the rows of the Metal2 patch, which stay while a run marks
+them. The release run ``top-release-9`` stopped the same way and failed on
+that one item.

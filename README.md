@@ -25,25 +25,57 @@ The clock trunk of release 1.1 round the centre tap of the north band (run
 nets red, other nets blue. The trunk runs in the gaps between the TopMetal2
 supply straps and drops to its repeaters on TopMetal1.
 
-## Release 1.1 (candidate, commit `4aa6ec7`)
+## Release 1.1 (commit `9d3f8a3`)
+
+Release 1.1 is commit `9d3f8a3`. `make signoff` from a clean checkout of it,
+with an empty build folder, rebuilt both levels bit for bit equal to
+`partition-route-6` and `top-route-28` (run `clean-signoff-10`).
+
+- **Signed off:** the partition, SIGNOFF PASS in its whole run and in
+  `signoff run --release` (runs `clean-signoff-10`, `partition-release-6`).
+- **Open, with stand-ins:** the top ends at SIGNOFF OPEN, with 30 checks
+  passed. Its only open item is drc's `run`, under the tool row
+  `hcm_top:drc:run` of `signoff/pending`: the kit's extra front-end and
+  latch-up decks stopped at sign-off's 180 minutes. They do not end on
+  sign-off's own copy of the top, because the filler rows' tie active merges
+  into polygons as long as the bands (record *Top DRC run time*). The main
+  rules' report of the same run marks M2.a and M2.b four times each again
+  (tool rows `hcm_top:drc:rule/M2.a` and `M2.b`), but a time-out leaves drc
+  without items of its own rules. `make drc-windows-top`
+  stands in for the top's DRC. It runs the kit's main and extra decks,
+  unchanged, on the merged GDS in 124 overlapping windows. It passed
+  with no marker in 862 rules, in 1 h 42 min on eight cores beside
+  sign-off's runs, and listed apart the 4,096 Metal1 pin shapes off the
+  5 nm grid inside the four 512x64 SRAMs, which sign-off checks as black
+  boxes.
+  `make metal-rule-top` stands in for M2.a and M2.b and finds no width or
+  space marker at the four partition copies.
+  Every other check of the top passes (excerpt in
+  `runs/signoff_hcm_top_whole_1.1.txt`). `signoff run --release` of the top
+  gives SIGNOFF FAIL on exactly that tool row, drc's `run`, with 30 checks
+  passed, since a release allows no open row (run `top-release-9`, excerpt
+  in `runs/signoff_hcm_top_release_1.1.txt`).
+- **Release 1.0** (commit `223ec32`) stays the last release whose top gives
+  SIGNOFF PASS.
+
+`make handoff` ran to its end on these layouts (run `handoff-2`, at commit
+`e2ea366`, which changes only the hand-off's scripts and the CI steps). It
+accepts the top's SIGNOFF OPEN because its one open item stands under a tool
+row whose stand-in passed, writes that row and result into the manifest
+(`runs/handoff_manifest_1.1.txt`), and found the outlines, pin positions and
+pin orders equal to release 1.0's.
 
 Release 1.1 rebuilds the top's clock trunk on TopMetal2 with five repeaters
 to each partition pin, hangs the merge output stage from one tap, stops the
 hold repair at its margin, times every corner of the flow on sign-off's
 parasitics, reads the top's final report as sign-off reads each corner, and
 keeps the top's pins at the positions handed off with release 1.0 (run
-records *Clock trunk on TopMetal2* and *Corner parasitics*). The candidate
-is commit `4aa6ec7`: `make signoff` from a clean checkout of it rebuilt
-both levels bit for bit equal to `partition-route-6` and `top-route-28`
-(run `clean-signoff-9`). The partition gives SIGNOFF PASS in its whole run
-and in `signoff run --release` (run `partition-release-5`). At the top,
-the whole run and the release run (`top-release-8`) passed every check
-through lvs and mutants, and were stopped in drc before their verdicts
-(below).
-The figures below come from those layouts: the top's from sign-off with
-every check but drc and faults (run `top-figures-4`, at commit `5a4d522`,
-whose flow output is the same), `make flat-timing` and
-`make clock-breakdown`.
+records *Clock trunk on TopMetal2* and *Corner parasitics*). Commit
+`9d3f8a3` changes no flow input after `4aa6ec7`. It adds the DRC stand-in,
+the hand-off's reading of an OPEN verdict and `patience = 1` at the top.
+The figures below come from those layouts: the top's from sign-off
+(whole run of `clean-signoff-10`, the same as `top-figures-4`), `make
+flat-timing` and `make clock-breakdown`.
 
 | Figure | Release 1.0 | Release 1.1 target | Release 1.1 (`top-route-28`) |
 |---|---|---|---|
@@ -61,24 +93,16 @@ Flat timing meets at both corners in both modes (setup +0.393 ns slow, hold
 passes through all four chains, and the pin orders of all three edges of
 the top and of the partition compare equal to `pins/` (`make pin-orders`).
 Each of the project's own checks passed again on the layouts that
-`clean-signoff-9` rebuilt (run table).
+`clean-signoff-10` rebuilt (run table).
 
-Open for release 1.1:
+Open for release 1.1, besides the tool rows above:
 
-- `signoff run --release` of the top cannot pass with sign-off 1.6d, which
-  is still the machine's version: a release allows no open row, and drc's
-  main rules mark M2.a and M2.b four times each at a 5 nm router patch that
-  sign-off's own copy of the GDS keeps without the via metal it fills
-  against (`signoff/pending`, tool rows; `make metal-rule-top` reads the
-  merged GDS and stands in, no marker). Seen again in `top-release-8` and
-  `clean-signoff-9`.
-- the top's whole run and release run on these layouts: two of the kit's
-  extra DRC decks, which sign-off runs on every whole run of a top under
-  10,000 cells of its own, had not ended after 4 h 51 min (front-end and
-  latch-up, one core each) when the runs were stopped; the other decks
-  ended without a marker (`signoff/pending`, row `drc-extra-top`).
-- `make handoff` on these layouts, which reads the top's whole-run verdict
-  and so waits for that run to end. Release 1.0's hand-off stands.
+- the repairs before the final report still time on the router's own
+  extraction, and the flow does not time the typical corner (below).
+- the windowed DRC sees only a window's piece of a polygon or net that a
+  window cuts. A rule that selects whole polygons or nets could in
+  principle miss a marker there (record *Top DRC run time*, section
+  Windowed DRC).
 
 The flow's final slack at the top, which the final report of commit
 `5a4d522` read up to 0.126 ns from sign-off's, now equals sign-off's
@@ -161,7 +185,11 @@ Closed:
   and the scan shift simulation through all four chains;
 - the pin orders of both neighbours and of the partition (`pins/`, from
   the release layouts);
-- the hand-off: `make handoff` on the release layouts (run `handoff-1`, in
+- the hand-off of release 1.1: `make handoff` on its layouts (run
+  `handoff-2`) read the top's SIGNOFF OPEN with its one tool row and the
+  windowed DRC's pass, compared both outlines and all four pin files equal
+  to release 1.0's and wrote 40 files (`runs/handoff_manifest_1.1.txt`);
+- the hand-off of release 1.0: `make handoff` on the release layouts (run `handoff-1`, in
   the checkout of `clean-signoff-3` at commit `30252a2`, which changes no
   flow input) compared the three pin orders equal, read SIGNOFF PASS at both
   levels and wrote 39 views: merged GDS, abstracts, Liberty at three corners,
@@ -192,6 +220,19 @@ Open:
   over four hours either (run `top-drc-extra-2`). The extra rules passed on
   the partition alone (`make drc-extra-partition`, run
   `partition-drc-extra-1`, 58 minutes, no marker).
+- `signoff/pending`, row `hcm_top:drc:run` (tool): sign-off's extra
+  front-end and latch-up decks do not end on its copy of the top within a
+  working session, so with `patience = 1` they stop at 180 minutes. On
+  cut-outs of that copy their time grows with the length of the filler
+  rows' merged tie active (LU.c 11 s at 200 um of band, 782 s at 1,600 um),
+  and both end on the whole copy in 117 s and 74 s with the fillers removed
+  (runs `drc-time-1` to `drc-time-3`, record *Top DRC run time*).
+  `make drc-windows-top` stands in.
+- `signoff/pending`, rows `hcm_top:drc:rule/M2.a` and `M2.b` (tool):
+  sign-off's copy of the top keeps a 5 nm Metal2 patch of each partition
+  copy's router without the Via2 metal that it fills against, and the main
+  rules mark it. In the merged GDS the two form one plain shape
+  (`make metal-rule-top` and `make drc-windows-top` stand in).
 - three mutant survivors (run record *Mutant survivors*). At the top, the
   scan-mode bypass of one reset stage shows only at the partition ports,
   which sign-off's bench may not name, so `make bench` catches it and
@@ -234,6 +275,9 @@ measurement of our own; sign-off's clock check holds clock-pin slew to
 | `make drc-kit-top` | the kit's own DRC runner on the merged top GDS, markers inside the kit's SRAMs listed apart |
 | `make metal-area-top` | the Metal3 landing at `res_data[60]` of each partition copy measured in the merged GDS |
 | `make metal-rule-top` | Metal2 width and spacing at the router patch of each partition copy in the merged GDS |
+| `make drc-windows-run`, `make drc-windows-top` | the kit's main and extra DRC decks on 124 overlapping windows of the merged top GDS, then the count of markers in each window's core against sign-off's rule list (both inside `make signoff`) |
+| `make drc-windows-bad` | after `make signoff`: the windowed DRC on a window copy without one tie and one with a Metal2 sliver, both of which must fail |
+| `make handoff-verdict-bad` | the hand-off's reading of sign-off verdicts on good and bad reports |
 | `make picture-top` | the README pictures, and the check that every trunk shape lies in the north band |
 | `make signoff` | both levels from the sources to GDS, sign-off at each, and the project's own checks (outside CI) |
 | `make handoff` | after `make signoff`: the merged top GDS, abstracts and Liberty views of both levels, final netlists, sign-off parasitics of each corner, constraints (as written and as sign-off resolved them), the pin orders compared with `pins/` and the edge margins, in `build/handoff` with a checksum list |

@@ -19,6 +19,7 @@ BUILD := build
 -include mk/signoff.mk
 -include mk/drc_windows.mk
 -include mk/handoff.mk
+-include mk/power.mk
 
 .PHONY: help ci
 
@@ -37,6 +38,7 @@ help:
 	@echo "make drc-windows-top    judges those windows against sign-off's rule list (after make signoff)"
 	@echo "make handoff            hand-off views of both levels, after make signoff"
 	@echo "make pin-orders         pin orders of both levels against the committed copies in pins/"
+	@echo "make power-breakdown    sign-off's power of both levels by group and unit (after make signoff)"
 
 ci:
 	bash scripts/ci_steps.sh

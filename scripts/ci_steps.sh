@@ -54,6 +54,9 @@ step final-report-ports make final-report-ports-bad
 step handoff-verdict-fails make handoff-verdict-bad
 step handoff-outline-fails make outline-bad
 
+# POWER BREAKDOWN ON A GOOD CASE AND ITS BROKEN COPIES
+step power-breakdown-fails make power-breakdown-bad
+
 # FOUR-STATE RESET CHECK
 step reset-xcheck make xcheck
 step reset-xcheck-fails make xcheck-bad

@@ -8,6 +8,7 @@
     "rtl/partition/hcm_bank_ram.sv",
     "rtl/partition/hcm_config.sv",
     "rtl/partition/hcm_fifo.sv",
+    "rtl/partition/hcm_hit_fields.sv",
     "rtl/partition/hcm_insert.sv",
     "rtl/partition/hcm_lane.sv",
     "rtl/partition/hcm_partition.sv",

@@ -15,6 +15,8 @@ module hcm_bank_ram (
   logic        bypass;
   logic [31:0] bypass_entry;
   logic        bypass_clk;
+  logic        read_done;
+  logic        read_clk;
 
   // MACRO
   /* verilator lint_off PINCONNECTEMPTY */
@@ -70,6 +72,7 @@ module hcm_bank_ram (
 
   always_ff @(posedge clk) begin
     bypass <= same_slot;
+    read_done <= read_enable;
   end
 
   always_ff @(posedge bypass_clk) begin
@@ -77,7 +80,15 @@ module hcm_bank_ram (
   end
 
   // READ DATA REGISTER
-  always_ff @(posedge clk) begin
+  // Loaded only after a read, which also covers every bypass.
+  hcm_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_entry <= bypass ? bypass_entry : macro_dout;
   end
 

@@ -2,6 +2,7 @@
 module hcm_insert (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            hit_valid,
   input  logic [9:0]      hit_wire,
   input  logic [13:0]     hit_tick,
@@ -26,6 +27,9 @@ module hcm_insert (
   logic [7:0]  own_slot;
   logic [7:0]  next_slot;
 
+  logic        input_clk;
+  logic        insert_clk;
+
   // INPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -35,7 +39,14 @@ module hcm_insert (
     end
   end
 
-  always_ff @(posedge clk) begin
+  hcm_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (hit_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     input_wire <= hit_wire;
     input_tick <= hit_tick;
     input_charge <= hit_charge;
@@ -53,7 +64,16 @@ module hcm_insert (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Scrub writes take their fields from here as well, but store them
+  // invalid, so the fields may be of any earlier hit.
+  hcm_clock_gate u_insert_gate (
+    .clk         (clk),
+    .enable      (input_valid),
+    .test_enable (scan_en),
+    .gated_clk   (insert_clk)
+  );
+
+  always_ff @(posedge insert_clk) begin
     insert_spill <= ({2'b00, input_tick[5:0]} + {1'b0, window_span}) >= 8'd64;
     own_bank <= input_wire[0] ^ bucket[0];
     own_slot <= {input_wire[5:1], bucket[3:1]};

@@ -2,6 +2,7 @@
 module hcm_lane (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             probe_valid,
   input  logic [9:0]       probe_u_wire,
   input  logic [9:0]       probe_v_wire,
@@ -59,6 +60,12 @@ module hcm_lane (
 
   logic [14:0] scaled_sum;
 
+  logic        fit;
+  logic        bank_clk;
+  logic        compare_clk;
+  logic        distance_clk;
+  logic        score_clk;
+
   // BANK DATA STAGE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -68,7 +75,14 @@ module hcm_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  hcm_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (probe_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
     bank_u_wire <= probe_u_wire;
     bank_v_wire <= probe_v_wire;
     bank_index <= probe_index;
@@ -96,14 +110,25 @@ module hcm_lane (
     if (!rst_n) begin
       compare_matched <= 1'b0;
     end else begin
-      compare_matched <= bank_valid && u_fit && v_fit;
+      compare_matched <= fit;
     end
   end
+
+  // Only a matched candidate is scored, so the stages below hold their
+  // registers while nothing matches.
+  assign fit = bank_valid && u_fit && v_fit;
+
+  hcm_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (fit),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
 
   // Half products are formed here, where the compare leaves room, and are
   // added in the distance stage. A whole product does not fit behind the
   // bank select.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge compare_clk) begin
     compare_u_low <= gain_u * u_fetched[5:0];
     compare_u_high <= gain_u * u_fetched[11:6];
     compare_v_low <= gain_v * v_fetched[5:0];
@@ -130,7 +155,14 @@ module hcm_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  hcm_clock_gate u_distance_gate (
+    .clk         (clk),
+    .enable      (compare_matched),
+    .test_enable (scan_en),
+    .gated_clk   (distance_clk)
+  );
+
+  always_ff @(posedge distance_clk) begin
     u_distance <= u_over[20] ? u_under : 20'(u_over);
     v_distance <= v_over[20] ? v_under : 20'(v_over);
     distance_u_wire <= compare_u_wire;
@@ -149,7 +181,14 @@ module hcm_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  hcm_clock_gate u_score_gate (
+    .clk         (clk),
+    .enable      (distance_matched),
+    .test_enable (scan_en),
+    .gated_clk   (score_clk)
+  );
+
+  always_ff @(posedge score_clk) begin
     score <= (scaled_sum > 15'd4095) ? 12'd4095 : scaled_sum[11:0];
     score_u_wire <= distance_u_wire;
     score_v_wire <= distance_v_wire;

@@ -115,21 +115,14 @@ module hcm_partition #(
   logic        bank_valid;
   logic        bank_first;
   logic        bank_last;
-  logic [6:0]  bank_wire;
-  logic [13:0] bank_tick;
   logic [13:0] bank_tick_high;
-  logic [11:0] bank_charge;
   logic        compare_valid;
   logic        compare_first;
   logic        compare_last;
-  logic [6:0]  compare_wire;
-  logic [13:0] compare_tick;
   logic [11:0] compare_charge;
   logic        distance_valid;
   logic        distance_first;
   logic        distance_last;
-  logic [6:0]  distance_wire;
-  logic [13:0] distance_tick;
   logic        score_valid;
   logic        score_first;
   logic        score_last;
@@ -153,6 +146,8 @@ module hcm_partition #(
   logic        credit_out;
   logic [3:0]  credits_owed;
   logic [3:0]  credits_due;
+  logic        col_clk;
+  logic        res_clk;
 
   // RESET
   hcm_reset_stage u_reset_stage (
@@ -171,7 +166,16 @@ module hcm_partition #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The word is read only while col_word_valid is set, so the register
+  // loads only with a valid word.
+  hcm_clock_gate u_col_gate (
+    .clk         (clk),
+    .enable      (col_valid),
+    .test_enable (scan_en),
+    .gated_clk   (col_clk)
+  );
+
+  always_ff @(posedge col_clk) begin
     col_word <= col_data;
   end
 
@@ -239,6 +243,7 @@ module hcm_partition #(
   hcm_table_sequencer #(.LANES(LANES)) u_sequencer (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .next_valid    (next_hit),
     .next_wire     (next_word[WIRE_LO+6:WIRE_LO]),
     .next_tick     (next_word[TICK_HI:TICK_LO]),
@@ -272,6 +277,7 @@ module hcm_partition #(
   hcm_probe_scheduler #(.LANES(LANES)) u_probe (
     .clk             (clk),
     .rst_n           (reset_n),
+    .scan_en         (scan_en),
     .read_valid      (read_valid),
     .read_word       (read_word),
     .hit_wire        (hit_wire),
@@ -306,6 +312,7 @@ module hcm_partition #(
   hcm_insert u_insert_u (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .hit_valid    (ind_u_valid && ind_u_ready),
     .hit_wire     (ind_u_data[IND_WIRE_HI:IND_WIRE_LO]),
     .hit_tick     (ind_u_data[IND_TICK_HI:IND_TICK_LO]),
@@ -319,6 +326,7 @@ module hcm_partition #(
   hcm_insert u_insert_v (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .hit_valid    (ind_v_valid && ind_v_ready),
     .hit_wire     (ind_v_data[IND_WIRE_HI:IND_WIRE_LO]),
     .hit_tick     (ind_v_data[IND_TICK_HI:IND_TICK_LO]),
@@ -389,33 +397,41 @@ module hcm_partition #(
   always_ff @(posedge clk) begin
     bank_first <= probe_first;
     bank_last <= probe_last;
-    bank_wire <= probe_wire;
-    bank_tick <= probe_tick;
-    bank_tick_high <= probe_tick_high;
-    bank_charge <= probe_charge;
-
     compare_first <= bank_first;
     compare_last <= bank_last;
-    compare_wire <= bank_wire;
-    compare_tick <= bank_tick;
-    compare_charge <= bank_charge;
-
     distance_first <= compare_first;
     distance_last <= compare_last;
-    distance_wire <= compare_wire;
-    distance_tick <= compare_tick;
-
     score_first <= distance_first;
     score_last <= distance_last;
-    score_wire <= distance_wire;
-    score_tick <= distance_tick;
   end
+
+  hcm_hit_fields u_hit_fields (
+    .clk             (clk),
+    .scan_en         (scan_en),
+    .probe_valid     (probe_valid),
+    .probe_first     (probe_first),
+    .probe_wire      (probe_wire),
+    .probe_tick      (probe_tick),
+    .probe_tick_high (probe_tick_high),
+    .probe_charge    (probe_charge),
+    .bank_valid      (bank_valid),
+    .bank_first      (bank_first),
+    .compare_valid   (compare_valid),
+    .compare_first   (compare_first),
+    .distance_valid  (distance_valid),
+    .distance_first  (distance_first),
+    .bank_tick_high  (bank_tick_high),
+    .compare_charge  (compare_charge),
+    .score_wire      (score_wire),
+    .score_tick      (score_tick)
+  );
 
   // LANES
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     hcm_lane u_lane (
       .clk            (clk),
       .rst_n          (reset_n),
+      .scan_en        (scan_en),
       .probe_valid    (lane_valid[lane]),
       .probe_u_wire   (lane_u_wire[lane]),
       .probe_v_wire   (lane_v_wire[lane]),
@@ -441,6 +457,7 @@ module hcm_partition #(
   hcm_resolver #(.LANES(LANES)) u_resolver (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .item_valid   (score_valid),
     .item_first   (score_first),
     .item_last    (score_last),
@@ -477,18 +494,34 @@ module hcm_partition #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       res_valid <= 1'b0;
-      res_data <= '0;
       res_last <= 1'b0;
     end else if (readback_valid) begin
       res_valid <= 1'b1;
-      res_data <= readback_word;
       res_last <= readback_last;
     end else if (result_pop) begin
       res_valid <= 1'b1;
-      res_data <= {KIND_RESULT, result_head[57:56], 3'd0, result_head[55:0], 1'b0};
       res_last <= 1'b1;
     end else if (res_ready) begin
       res_valid <= 1'b0;
+    end
+  end
+
+  // The gate is held open in reset, as in the settings, so that the data
+  // also resets where the reset gives no edge at time zero.
+  hcm_clock_gate u_res_gate (
+    .clk         (clk),
+    .enable      (readback_valid || result_pop || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (res_clk)
+  );
+
+  always_ff @(posedge res_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      res_data <= '0;
+    end else if (readback_valid) begin
+      res_data <= readback_word;
+    end else begin
+      res_data <= {KIND_RESULT, result_head[57:56], 3'd0, result_head[55:0], 1'b0};
     end
   end
 

@@ -4,6 +4,7 @@ module hcm_probe_scheduler #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  read_valid,
   input  logic [1:0]            read_word,
   input  logic [6:0]            hit_wire,
@@ -57,6 +58,11 @@ module hcm_probe_scheduler #(
 
   logic [LANES-1:0]       u_bank;
   logic [LANES-1:0]       v_bank;
+
+  logic                   hit_load;
+  logic                   hit_clk;
+  logic                   probe_hit_clk;
+  logic                   probe_lane_clk;
 
   // CANDIDATES
   assign candidate_valid = {table_word[52], table_word[20]};
@@ -114,11 +120,25 @@ module hcm_probe_scheduler #(
   always_ff @(posedge clk) begin
     if (load) begin
       word <= read_word;
-      word_wire <= hit_wire;
-      word_tick <= hit_tick;
-      word_tick_high <= hit_tick_high;
-      word_charge <= hit_charge;
     end
+  end
+
+  // The fields of the hit are the same for its four words, so they are
+  // taken with the first word alone.
+  assign hit_load = load && (read_word == 2'd0);
+
+  hcm_clock_gate u_hit_gate (
+    .clk         (clk),
+    .enable      (hit_load),
+    .test_enable (scan_en),
+    .gated_clk   (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
+    word_wire <= hit_wire;
+    word_tick <= hit_tick;
+    word_tick_high <= hit_tick_high;
+    word_charge <= hit_charge;
   end
 
   // BANK READS
@@ -154,10 +174,30 @@ module hcm_probe_scheduler #(
   always_ff @(posedge clk) begin
     probe_first <= send_first;
     probe_last <= send_last;
+  end
+
+  hcm_clock_gate u_probe_hit_gate (
+    .clk         (clk),
+    .enable      (word_valid && send_first),
+    .test_enable (scan_en),
+    .gated_clk   (probe_hit_clk)
+  );
+
+  always_ff @(posedge probe_hit_clk) begin
     probe_wire <= word_wire;
     probe_tick <= word_tick;
     probe_tick_high <= word_tick_high;
     probe_charge <= word_charge;
+  end
+
+  hcm_clock_gate u_probe_lane_gate (
+    .clk         (clk),
+    .enable      (word_valid && (send_valid != '0)),
+    .test_enable (scan_en),
+    .gated_clk   (probe_lane_clk)
+  );
+
+  always_ff @(posedge probe_lane_clk) begin
     lane_u_wire <= send_u_wire;
     lane_v_wire <= send_v_wire;
     lane_index <= send_index;

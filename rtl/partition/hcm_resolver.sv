@@ -4,6 +4,7 @@ module hcm_resolver #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   item_valid,
   input  logic                   item_first,
   input  logic                   item_last,
@@ -58,6 +59,9 @@ module hcm_resolver #(
 
   logic [11:0] margin;
   logic [1:0]  status;
+
+  logic        ranking_clk;
+  logic        hit_clk;
 
   // COMPARES
   // Every compare is made against the registered ranking in parallel, and
@@ -144,14 +148,29 @@ module hcm_resolver #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (item_valid) begin
-      ranking <= merged;
-    end
-    if (item_valid && item_first) begin
-      hit_wire <= item_wire;
-      hit_tick <= item_tick;
-    end
+  // An item after the first with no matched lane leaves the ranking as it
+  // is, so only the first item and matched items open the gate.
+  hcm_clock_gate u_ranking_gate (
+    .clk         (clk),
+    .enable      (item_valid && (item_first || (lane_matched != '0))),
+    .test_enable (scan_en),
+    .gated_clk   (ranking_clk)
+  );
+
+  always_ff @(posedge ranking_clk) begin
+    ranking <= merged;
+  end
+
+  hcm_clock_gate u_hit_gate (
+    .clk         (clk),
+    .enable      (item_valid && item_first),
+    .test_enable (scan_en),
+    .gated_clk   (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
+    hit_wire <= item_wire;
+    hit_tick <= item_tick;
   end
 
   // STATUS AND RESULT

@@ -4,6 +4,7 @@ module hcm_table_sequencer #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        next_valid,
   input  logic [6:0]  next_wire,
   input  logic [13:0] next_tick,
@@ -27,6 +28,7 @@ module hcm_table_sequencer #(
   logic       hold;
   logic       read_slot_free;
   logic       advance;
+  logic       hit_clk;
 
   // READ ISSUE
   // A replay holds the table data register for one cycle, so the word read
@@ -70,13 +72,18 @@ module hcm_table_sequencer #(
   end
 
   // CURRENT HIT
-  always_ff @(posedge clk) begin
-    if (start) begin
-      hit_wire <= next_wire;
-      hit_tick <= next_tick;
-      hit_tick_high <= next_tick + {8'd0, window_hi};
-      hit_charge <= next_charge;
-    end
+  hcm_clock_gate u_hit_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
+    hit_wire <= next_wire;
+    hit_tick <= next_tick;
+    hit_tick_high <= next_tick + {8'd0, window_hi};
+    hit_charge <= next_charge;
   end
 
   assign busy = words_left || read_valid;

@@ -246,6 +246,7 @@ module hcm_top
     hcm_north_station u_station (
       .clk           (clk),
       .rst_n         (top_rst_n),
+      .scan_en       (scan_en),
       .route_valid   (route_valid[p]),
       .route_data    (route_data[COL_W-1:0]),
       .cast_u_valid  (cast_u_valid[p]),

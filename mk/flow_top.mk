@@ -7,7 +7,8 @@ TOP_SOURCES := rtl/hcm_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildc
 TOP_SDC := constraints/hcm_top.func.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/hcm_top.v
 TOP_ROUTE_SCRIPTS := flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl flow/scripts/top_budgets.tcl \
-  flow/scripts/top_port_hold.tcl flow/scripts/top_route.tcl flow/scripts/top_port_delays.tcl flow/scripts/top_final_report.tcl flow/scripts/top_trunk_rule.tcl
+  flow/scripts/top_port_hold.tcl flow/scripts/top_hold_shares.tcl flow/scripts/top_clock_views.tcl flow/scripts/top_route.tcl \
+  flow/scripts/top_port_delays.tcl flow/scripts/top_final_report.tcl flow/scripts/top_trunk_rule.tcl
 TOP_FLOW_SCRIPTS := $(filter-out $(TOP_ROUTE_SCRIPTS),$(sort $(wildcard flow/scripts/top_*.tcl))) \
   flow/scripts/partition_tracks.tcl flow/scripts/scan_swap.tcl flow/scripts/corner_rc.tcl tools/top_place_repair.tcl \
   pins/hcm_top_north.csv pins/hcm_top_south.csv pins/hcm_top_west.csv

@@ -86,16 +86,17 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_PLACED) $(TOP_ROUTE_CONFIG)
 	$(call top-stage,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,route_3_place.log)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(abspath $(TOP_ROUTE_VIEW_FILES)) $(TOP_SDC) $(TOP_ROUTE_CONFIG) \
-  flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl flow/scripts/top_budgets.tcl tools/top_hold_repair.tcl
+  flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl flow/scripts/top_clock_views.tcl flow/scripts/top_budgets.tcl tools/top_hold_repair.tcl
 	$(call top-stage,do-4_1_cts do-4_cts,route_4_cts.log)
 	grep -E "^clock trunk|^clock balance|u_partition[0-9]: top" $(TOP_BUILD)/logs/4_1_cts.log
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/scripts/top_route.tcl flow/scripts/top_layers.tcl \
-  tools/top_trunk_routing.tcl tools/top_hold_repair.tcl
+  flow/scripts/top_port_hold.tcl tools/top_trunk_routing.tcl tools/top_hold_repair.tcl
 	$(call top-stage,do-5_1_grt,route_5_1_grt.log)
 	grep -E "^partition diodes|GRT-0096|^Total|ANT-0002" $(TOP_BUILD)/logs/5_1_grt.log | tail -6
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb tools/top_route_repair.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb tools/top_route_repair.tcl flow/scripts/top_hold_shares.tcl \
+  flow/scripts/top_clock_views.tcl
 	$(call top-stage,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route_5_route.log)
 	grep -E "Number of violations|DRT-0199" $(TOP_BUILD)/logs/5_2_route.log | tail -3
 

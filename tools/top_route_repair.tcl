@@ -19,5 +19,11 @@
 set_propagated_clock [all_clocks]
 repair_routed_timing -setup_margin 0.40 -hold_margin 0.05 -hold_args -hold_missed_only \
   -extract_args [list -ext_model_file $::env(RCX_RULES_SLOW)]
+
+# The partitions' input hold shares are bounded on the fast corner's wires,
+# where flat timing reads them (top_hold_shares.tcl), and the second pass
+# repairs them with the rest of hold.
+extract_parasitics -ext_model_file $::env(RCX_RULES_FAST)
+source $::env(TOP_SCRIPTS)/top_hold_shares.tcl
 repair_routed_timing -setup_margin 0.05 -hold_margin 0.05 -hold_args -hold_missed_only -skip_design \
   -extract_args [list -ext_model_file $::env(RCX_RULES_FAST)]

@@ -8,6 +8,7 @@ BUILD := build
 -include tools/flow.mk
 -include tools/sim.mk
 -include tools/scan.mk
+-include tools/power.mk
 
 # Fragments by subject
 -include mk/rc.mk
@@ -20,6 +21,7 @@ BUILD := build
 -include mk/drc_windows.mk
 -include mk/handoff.mk
 -include mk/power.mk
+-include mk/gating.mk
 
 .PHONY: help ci
 
@@ -38,6 +40,7 @@ help:
 	@echo "make drc-windows-top    judges those windows against sign-off's rule list (after make signoff)"
 	@echo "make handoff            hand-off views of both levels, after make signoff"
 	@echo "make pin-orders         pin orders of both levels against the committed copies in pins/"
+	@echo "make gating-checks      benches with the checks of every clock gate bound into the RTL"
 	@echo "make power-breakdown    sign-off's power of both levels by group and unit (after make signoff)"
 
 ci:

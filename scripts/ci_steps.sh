@@ -32,8 +32,9 @@ step top-function signoff run signoff/hcm_top.toml -j 8 --only lock,design,bench
 # The result stream runs and the reset edges at the partition ports
 step top-bench make bench
 
-# BANK BYPASS PROOF
-step bank-bypass-proof make proof-bank-bypass
+# CLOCK GATE CHECKS ON THE RTL AND ON GATES THAT MISS LOADS
+step gating-checks make gating-checks
+step gating-checks-fails make gating-checks-bad
 
 # ANTENNA MARKER COUNT ON A REPORT WITH ONE MARKER
 step antenna-count-fails make antenna-top-bad

@@ -291,3 +291,69 @@ their agreement with the measured stage delays, a 16 um gap that leaves no
 room beside the trunk at its spacing, the netlist edits of the tap
 balance, the nets that carry the trunk rule, and hold and shift mode at the
 taps.
+
+Power change of release 1.2
+---------------------------
+
+The power note's change list was read once with the specification and the
+uncommitted RTL, by a reader who had not written either, looking for
+functional and test faults. The reader ran the committed and the gated
+partition side by side on the same random inputs (24 two-lane and 12
+one-lane seeds in Verilator, 17 in the simulator's four states) and found
+``res_data``, every ready and valid, and every SRAM enable, slot and
+address equal in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 35 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - ``make proof-bank-bypass`` stops: its file lists lack
+       ``hcm_hit_fields.sv``, it counts 35 gates where there are 63, and
+       with the new gated registers cut the proof fails at the first cycle
+       after the clear, since the read and write slots now come from held
+       registers.
+     - serious
+     - File lists corrected. The gates are modelled on both clock edges
+       instead of cut. abc pdr then found a counterexample, not yet read,
+       so the proof is left out of CI and listed open.
+     - ``make proof-bank-bypass`` (open, power note section *Checks*)
+   * - Scrub and clear writes change the bank write data: before the first
+       insert they write the never-loaded insert fields, later the fields
+       of the last insert.
+     - minor
+     - None in the design. Every such write stores the valid bit clear and
+       a lane needs the valid bit to match, so no output can see it. The
+       specification and the power note now say that the other fields of
+       an invalid entry are free.
+     - test=scrub, test=edges and the gating checks (pass)
+   * - The power note priced the lane rows above what their register counts
+       allow (0.8 and 1.0 mW against at most 0.47 and 0.59 mW), and the
+       rows added up to 2.6 mW, under the 3.25 mW goal.
+     - serious
+     - The rows were recomputed, and the note gives the measured saving of
+       ``partition-route-7`` (8.2 mW) beside them.
+     - sign-off's power check (24.26 mW)
+   * - The note said that every new gate gets a check, but the collection
+       input and output data registers have none; ``mk/gating.mk`` was not
+       included; three rows described their load conditions loosely.
+     - minor
+     - Note corrected, make file included, rows rewritten.
+     - ``make gating-checks`` (pass)
+
+The reader found sound: replay and one-lane words (the first flag is low on
+the replay of word 0 and on the second cycle of a one-lane word), the
+resolver's ranking when no lane matched and its second-best score, the
+result word when nothing matched, the bank bypass under ``read_done``, the
+asynchronous reset of ``res_data`` with its gate open in reset, window
+changes at ``start`` and at the insert stage, and ``scan_en`` on every new
+gate.
+
+The gates on the north stations came after this reading, for the top's
+own power (power note, section *North stations*). Each holds a data word
+that the partition reads only beside its valid, as the partition's own
+input register does. They were not given to a second reader. The gating
+checks cover them, and the testbench passes with them.

@@ -360,9 +360,17 @@ both          1.16%       0.27%       3%         sum of the two
 
 Both analyses take their activity from sign-off's own run of the sustained
 workload bench (``test=workload``, seed 1, two lanes, 12,104 cycles at
-8.51 ns). With that activity the strip draws 150.24 mW at the typical
-corner, of which each partition takes 32.47 mW and the top's own logic
-20.35 mW (runs ``top-figures-4`` and ``partition-route-6``).
+8.51 ns). With that activity the strip of release 1.1 draws 150.24 mW at
+the typical corner, of which each partition takes 32.47 mW and the top's
+own logic 20.35 mW (runs ``top-figures-4`` and ``partition-route-6``).
+The IR drop figures above are those of release 1.1.
+
+The clock gates of release 1.2 bring the partition to 24.26 mW and the
+strip to 114.73 mW, of which the top's own logic takes 17.71 mW (runs
+``partition-route-7`` and ``top-route-36``, ``--only power,slack`` at the
+top; the partition's IR drop there is 0.16%). Those layouts have not had
+the top's whole sign-off run yet, which comes with the release. The
+breakdown by group and unit is in the power note.
 
 The top's analysis above holds every TopMetal2 strap at the supply over its
 whole length. ``make ir-top-end-fed`` repeats it with the supply fed only at

@@ -389,7 +389,9 @@ start after the clear on, the partition rewrites as invalid, on cycles in
 which a bank's port A has no insert, every slot ``{x, (n + 4) mod 8}``
 (x = 0 to 31) of all four banks, and starts over when ``n`` changes. The
 reference model applies this as one step: when a started hit changes ``n``,
-slot group ``(n + 4) mod 8`` of every bank becomes invalid.
+slot group ``(n + 4) mod 8`` of every bank becomes invalid. A scrub or
+clear write defines only the valid bit, and the other fields of an
+invalid entry are free.
 
 Results are exact, and the model predicts them, when the hit finder keeps
 to this rule:

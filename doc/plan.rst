@@ -372,7 +372,11 @@ Chain lengths are balanced within each level from the first synthesis.
 * Shift runs at 25 MHz. ``scan_in`` and ``scan_out`` have 8 ns of the 40 ns
   outside the block.
 * Clock gates are ``sg13g2_slgcp_1`` behind the ``hcm_clock_gate`` wrapper,
-  with ``scan_en`` on the test enable, so all gates are open in shift.
+  with ``scan_en`` on the test enable, so all gates are open in shift. The
+  partition has 58 of them (FIFO entries, settings, table data, and since
+  release 1.2 the held registers of the lanes, scheduler, sequencer,
+  inserts, resolver, banks and hit fields), and the top has 44, twelve of
+  them on the north stations' data words (power note, section *Changes*).
 * ``scan_en`` is driven through a buffer tree. It is held at 0 in func.
 * The SRAMs are not scanned. Their BIST ports are tied off and ``A_DLY``
   and ``B_DLY`` are tied to 1.

@@ -1,10 +1,12 @@
 BUILD ?= build
 FORMAL_BUILD := $(BUILD)/formal
 BANK_BYPASS_CASE := tests/cases/bank_bypass
+FORMAL_SECONDS ?= 3600
 
-# Arguments: case folder, sby file, task
+# Arguments: case folder, sby file, task. A proof that runs past its time
+# fails.
 define sby_task
-	cd $(1) && sby -f -d $(CURDIR)/$(FORMAL_BUILD)/$(basename $(2))_$(3) $(2) $(3) > /dev/null 2>&1; \
+	cd $(1) && timeout $(FORMAL_SECONDS) sby -f -d $(CURDIR)/$(FORMAL_BUILD)/$(basename $(2))_$(3) $(2) $(3) > /dev/null 2>&1; \
 	  status=$$?; grep -h -e 'summary:.*\(returned\|failed assertion\)' -e 'DONE' \
 	    $(CURDIR)/$(FORMAL_BUILD)/$(basename $(2))_$(3)/logfile.txt; exit $$status
 endef

@@ -89,6 +89,18 @@ partition-release-6  9d3f8a3  --release, PASS     +2.004   0        +0.082      
 top-release-9        9d3f8a3  --release, FAIL     +0.449   0        +0.052          --        --   --
 drc-windows-bad-1    9d3f8a3  3 window copies     --       --       --              --        --   --
 handoff-2            e2ea366  make handoff        +0.449   0        +0.052          --        --   --
+power-breakdown-1    697972f  breakdown of 1.1    --       --       --              --        --   --
+partition-route-7    a0b0ee6  GDS, sign-off       +1.941   0        +0.095          0         0    241,999
+top-route-30         a0b0ee6  GDS, power, slack   +0.630   0        +0.070          0         0    --
+top-route-31         trial    flow report, stop   -0.23    -0.84    --              0         0    --
+top-route-32         trial    flow report, stop   -0.21    -0.73    --              0         0    --
+top-route-33         trial    flow report         +0.23    0        --              0         0    --
+top-route-34         trial    GDS, power, slack   +0.568   0        +0.070          0         0    --
+top-route-35         trial    GDS, power, slack   +0.630   0        +0.070          0         0    --
+top-route-36         20c79f6  GDS, power, slack   +0.425   0        +0.057          0         0    --
+flat-power-1         7dc60a4  flat power of 1.1   --       --       --              --        --   --
+flat-power-2         7dc60a4  flat power, FAIL    --       --       --              --        --   --
+gating-checks-1      2ba6402  gating checks       --       --       --              --        --   --
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Runs ``top-route-8`` to ``top-route-19`` were made in a working tree at
@@ -325,3 +337,21 @@ partition and ``--only slack,electrical,clocks`` at the top, all passing;
 the layouts have had no DRC, LVS or antenna run. Flat timing on
 ``top-route-7`` misses the hold share of seven ``u_partition0`` inputs at the
 slow corner by up to 0.032 ns.
+
+``power-breakdown-1`` to ``gating-checks-1`` are the power runs of release
+1.2 (record *Partition power*). ``partition-route-7`` is the partition with
+its clock gates, whose whole sign-off run passed every check but record,
+since power, cells and wire length had moved; a second whole run with
+``--record`` renewed ``runs/signoff.csv``. ``top-route-30`` to
+``top-route-36`` lay out the top around it; their sign-off figures are
+``--only power,slack``, and hold is sign-off's at the fast corner. Runs 31
+to 35 were made in the working tree with the hold share bounds that the
+record gives for each; 31 and 32 were stopped at the flow's report, whose
+WNS and TNS the row gives. ``top-route-36`` was made in the working tree
+with the content of ``20c79f6`` but a blank line. ``flat-power-2`` ran on
+``top-route-36`` and gave absurd figures (record, section *Flat strip
+power*). ``gating-checks-1`` is ``make gating-checks gating-checks-bad``:
+23 bench runs passed with every register group checked, the narrowed gates
+failed by name, the widened ones passed, and the repeated packet failed the
+access check.
+

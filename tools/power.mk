@@ -58,6 +58,11 @@ flat-power:
 	  echo "FLAT POWER FAIL: the simulator exited with status $$status" | tee -a $(FLAT_POWER_BUILD)/report.txt; \
 	  tail -n 5 $(FLAT_POWER_BUILD)/bench.log; exit 1; \
 	fi
+	# The SRAM models keep access times in real variables, whose changes the
+	# timer's dump reader cannot read (it stops at the first value with a
+	# fraction, 4.255). They drive no pin, so they are taken out.
+	awk '!/^\$$var real / && !/^r/' $(FLAT_POWER_BUILD)/activity.vcd > $(FLAT_POWER_BUILD)/activity.part
+	mv $(FLAT_POWER_BUILD)/activity.part $(FLAT_POWER_BUILD)/activity.vcd
 	@$(call flat-power-run,$(FLAT_POWER_BUILD)/activity.vcd,$(FLAT_POWER_BUILD)/bench.log,$(FLAT_POWER_BUILD)/report.txt) \
 	  || { grep -E '$(FLAT_POWER_LINES)' $(FLAT_POWER_BUILD)/report.txt; exit 1; }
 	@grep -E '$(FLAT_POWER_LINES)' $(FLAT_POWER_BUILD)/report.txt

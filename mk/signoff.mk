@@ -65,7 +65,7 @@ signoff-top: signoff-partition
 
 own-checks: signoff-top
 	$(MAKE) --no-print-directory flat-timing level-figures scan-shift xcheck bench bench-one-lane antenna-top metal-area-top metal-rule-top \
-	  drc-windows-top
+	  drc-windows-top gating-checks power-breakdown flat-power
 
 signoff: signoff-top own-checks
 

@@ -106,8 +106,14 @@ set missing 0
 foreach line [split $listing "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
-  set driver [get_pins -quiet $name]
-  set net [expr {[llength $driver] ? [get_nets -quiet -of_objects $driver] : [get_nets -quiet $name]}]
+  # A top port is listed by its own name, which the pin query cannot parse.
+  set port [get_ports -quiet $name]
+  if {[llength $port]} {
+    set net [get_nets -quiet $name]
+  } else {
+    set driver [get_pins -quiet $name]
+    set net [expr {[llength $driver] ? [get_nets -quiet -of_objects $driver] : [get_nets -quiet $name]}]
+  }
   if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     puts "no parasitics: $name"
     incr missing

@@ -336,7 +336,8 @@ address equal in every cycle.
      - serious
      - The rows were recomputed, and the note gives the measured saving of
        ``partition-route-7`` (8.2 mW) beside them.
-     - sign-off's power check (24.26 mW)
+     - sign-off's power check (24.26 mW, 23.96 mW with the stations
+       gated)
    * - The note said that every new gate gets a check, but the collection
        input and output data registers have none; ``mk/gating.mk`` was not
        included; three rows described their load conditions loosely.

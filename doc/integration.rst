@@ -365,12 +365,14 @@ the typical corner, of which each partition takes 32.47 mW and the top's
 own logic 20.35 mW (runs ``top-figures-4`` and ``partition-route-6``).
 The IR drop figures above are those of release 1.1.
 
-The clock gates of release 1.2 bring the partition to 24.26 mW and the
-strip to 114.73 mW, of which the top's own logic takes 17.71 mW (runs
-``partition-route-7`` and ``top-route-36``, ``--only power,slack`` at the
-top; the partition's IR drop there is 0.16%). Those layouts have not had
-the top's whole sign-off run yet, which comes with the release. The
-breakdown by group and unit is in the power note.
+The clock gates of release 1.2 bring the partition to 23.96 mW and the
+strip to 113.50 mW, of which the top's own logic takes 17.66 mW, with a
+static drop of 0.12% in the partition and 0.75% in the top (runs
+``partition-record-1`` and ``top-figures-6``). The same workload on both
+levels' netlists together gives 114.17 mW (``make flat-power``, run
+``flat-power-5``). Those layouts have not had the top's whole sign-off run
+yet, which comes with the release. The breakdown by group and unit is in
+the power note.
 
 The top's analysis above holds every TopMetal2 strap at the supply over its
 whole length. ``make ir-top-end-fed`` repeats it with the supply fed only at

@@ -10,8 +10,8 @@ the partition and 150.24 mW in the strip, of which 20.35 mW were the top's
 own cells (run ``clean-signoff-10``).
 
 This note gives the breakdown of release 1.1, the changes made for release
-1.2 from it and what they saved. The partition now draws 24.26 mW and the
-strip 114.73 mW (runs ``partition-route-7`` and ``top-route-36``, record
+1.2 from it and what they saved. The partition now draws 23.96 mW and the
+strip 113.50 mW (runs ``partition-record-1`` and ``top-figures-6``, record
 *Partition power*).
 
 
@@ -152,17 +152,20 @@ have missed the 10% (3.25 mW) that release 1.2 needs. The layout gave far
 more, because the held registers also stop their share of the clock tree
 and the logic behind them:
 
-==================================  =============  ===================
-Partition, mW                       Release 1.1    ``partition-route-7``
-==================================  =============  ===================
+==================================  =============  ======================
+Partition, mW                       Release 1.1    ``partition-record-1``
+==================================  =============  ======================
 SRAM macros                         15.93          15.50
-Registers                           10.19          4.92
+Registers                           10.19          4.78
 Clock network                       3.84           2.14
-Logic and repair buffers            2.51           1.69
-Total (``power_mw``)                32.47          24.26
-Energy over the workload, nJ        3,344.8        2,498.6
-==================================  =============  ===================
+Logic and repair buffers            2.51           1.53
+Total (``power_mw``)                32.47          23.96
+Energy over the workload, nJ        3,344.8        2,468.0
+==================================  =============  ======================
 
+The partition alone gave 24.26 mW (``partition-route-7``). The gates on the
+north stations (below) hold the partition's input data between valid
+words, which took 0.30 mW more off its inserts and input buffers.
 The banks lost 0.43 mW through the scrub's write data, as said above.
 The registers on the full clock went from 1,346 to 162.
 
@@ -192,8 +195,11 @@ stations held each partition's collection and induction words on every
 cycle, although the partition reads a word only beside its valid, so each
 word now loads only with its valid (collection 19%, induction 34% of the
 cycles). Each station went from 1.02 to 0.50 mW, the top's own cells to
-17.71 mW, and the station registers, now behind their gates, carry most of
-the hold the bounds ask for (57 hold buffers).
+17.66 mW, and the station registers, now behind their gates, carry most of
+the hold the bounds ask for (62 hold buffers). The tree stage moves the
+stations' gates beside their registers, so it repairs the scan control
+trees once more, which keeps the gates' test enables within their slew
+limit.
 
 
 Checks

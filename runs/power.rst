@@ -32,25 +32,30 @@ Partition with clock gates
 --------------------------
 
 ``partition-route-7`` is the partition at commit ``a0b0ee6`` (28 new clock
-gates), from synthesis to GDS in 55 s. Its whole sign-off run gave every
-check a pass but record, whose figures (power, cells, wire length) moved by
-more than 2% as expected.
+gates), from synthesis to GDS in 55 s. Its first whole sign-off run gave
+every check a pass but record, whose figures (power, cells, wire length)
+moved by more than 2% as expected. ``partition-record-1`` is a second whole
+run on the same layout with ``--record``, after the north stations were
+gated too (below): SIGNOFF PASS. The partition's power is taken on the
+top's testbench, so the held station data, which no longer toggles the
+partition's inputs between valid words, took a further 0.30 mW off the
+inserts and the input buffers.
 
-==================================  =============  ===================
-Figure                              Release 1.1    partition-route-7
-==================================  =============  ===================
-power_mw                            32.47          24.26
-workload_energy_nj (103,009 ns)     3,344.8        2,498.6
-SRAM macros                         15.93          15.50
-Registers                           10.19          4.92
-Clock network                       3.84           2.14
-Logic and repair buffers            2.51           1.69
-Registers on the full clock         1,346          162
-Setup at sign-off, slow             +2.004 ns      +1.941 ns
-Hold at sign-off, fast              +0.082 ns      +0.095 ns
-Synthesized cells                   8,335          7,908
-Static IR drop                      0.20%          0.16%
-==================================  =============  ===================
+==================================  =============  ===================  ======================
+Figure                              Release 1.1    partition-route-7    partition-record-1
+==================================  =============  ===================  ======================
+power_mw                            32.47          24.26                23.96
+workload_energy_nj (103,009 ns)     3,344.8        2,498.6              2,468.0
+SRAM macros                         15.93          15.50                15.50
+Registers                           10.19          4.92                 4.78
+Clock network                       3.84           2.14                 2.14
+Logic and repair buffers            2.51           1.69                 1.53
+Registers on the full clock         1,346          162                  162
+Setup at sign-off, slow             +2.004 ns      +1.941 ns            +1.941 ns
+Hold at sign-off, fast              +0.082 ns      +0.095 ns            +0.095 ns
+Synthesized cells                   8,335          7,908                7,908
+Static IR drop                      0.20%          0.16%                0.12%
+==================================  =============  ===================  ======================
 
 The banks lost 0.43 mW because the scrub and clear writes no longer change
 the write data pins, whose fields now come from the held insert register.
@@ -77,12 +82,13 @@ Run                     Change                                        Hold bufs 
 ``top-route-34``        bounds at the partition's arrival             381         21.42     +0.078
 ``top-route-35``        bounds at the arrival less 0.04 ns            151         20.59     +0.042
 ``top-route-36``        as 35, with gates on the north stations       57          17.71     +0.055
+``top-route-37``        as 36, scan control trees repaired again      62          17.66     +0.055
 ======================  ============================================  ==========  ========  =========
 
 Top own is sign-off's top power less its four partitions, in mW, from
 ``--only power,slack``. The least share is at the fast corner in flat timing,
 in ns (``make flat-timing``, the top on the flow's SPEF and the partition on
-sign-off's). Runs 31 and 32 set absolute bounds where the trunk is priced
+sign-off's, and on sign-off's for both levels for run 37). Runs 31 and 32 set absolute bounds where the trunk is priced
 too heavily, so the routed repair padded every input and setup failed
 (-0.23 and -0.21 ns in the flow's report); they were stopped there. Runs 33
 to 35 bound the shares on the extracted routes before the routed hold
@@ -95,17 +101,29 @@ as the partition does its own input register, which took them to 0.50 mW
 each and let the station registers, now clocked behind their gates, carry
 most of the hold that the bounds asked for.
 
-==================================  =============  ================
-Figure (sign-off, ``--only``)       Release 1.1    top-route-36
-==================================  =============  ================
-Strip power                         150.24         114.73
-Top's own cells                     20.35          17.71
-Top setup, slow                     +0.449 ns      +0.425 ns
-Top hold, fast                      +0.052 ns      +0.057 ns
-Least hold share, flat timing       +0.057 ns      +0.055 ns
-==================================  =============  ================
+Sign-off's electrical check then found the test enables of the stations'
+gates at 2.86 ns of slew at the slow corner, over the cell's 2.51 ns. The
+tree stage moves those gates beside their registers, away from the
+``scan_en`` tree that placement built, so ``top-route-37`` repairs the scan
+control trees once more in that stage. ``top-figures-6`` is the top's run
+of every check but drc and faults on it, with ``--record``: all 29 passed.
 
-Flat timing passes in both modes at both corners on ``top-route-36``.
+==================================  =============  ================  ================
+Figure (sign-off)                   Release 1.1    top-route-36      top-figures-6
+==================================  =============  ================  ================
+Strip power                         150.24         114.73            113.50
+Top's own cells                     20.35          17.71             17.66
+Top setup, slow                     +0.449 ns      +0.425 ns         +0.637 ns
+Top hold, fast                      +0.052 ns      +0.057 ns         +0.077 ns
+Test enable slew, stations          --             2.86 ns (fail)    within limit
+Least hold share, flat timing       +0.057 ns      +0.055 ns         +0.055 ns
+Static IR drop, top                 0.96%          --                0.75%
+==================================  =============  ================  ================
+
+The strip of ``top-route-36`` counts the partition at 24.26 mW and that of
+``top-figures-6`` at 23.96 mW. Flat timing passes in both modes at both
+corners on both layouts, on ``top-route-37`` with sign-off's parasitics of
+both levels.
 
 Flat strip power
 ----------------
@@ -114,16 +132,39 @@ Flat strip power
 together and prices the dump with both levels' typical SPEFs. On release 1.1
 (``flat-power-1``, file ``flat_power_1.1.txt``) the strip drew 151.42 mW
 against sign-off's per-level 150.24 mW, and the four partitions lay within
-0.09% of each other. On ``top-route-36`` (``flat-power-2``) the run passed
-its own checks but gave registers and clock cells an internal power of
-1e22 W, which is a fault of the analysis on the gated clock nets and not a
-result. The script now fails any figure outside 0 to 1,000 mW, and the flat
-figure after the change is open.
+0.09% of each other.
+
+* ``flat-power-2`` on ``top-route-36`` gave registers and clock cells an
+  internal power of 1e22 W. A whole sign-off run of the partition had
+  started in the same build folder and rewrote the partition's SPEF while
+  the timer read it, so the run read a file in the making. The script now
+  fails any figure outside 0 to 1,000 mW.
+* ``flat-power-3`` on ``top-route-36``, with settled inputs: 114.23 mW.
+* ``flat-power-4`` on ``top-route-37`` stopped in the timer's dump reader
+  (``Error: stoll``). The SRAM models' real-valued access times now carry
+  a fraction (4.255 ns, half a period), and the reader cannot read them.
+  They drive no pin, so the make file takes them out of the dump, and a
+  listed top port is now looked up by its net.
+* ``flat-power-5`` on ``top-route-37``:
+
+==============  ====================  ===========  ==========
+mW              sign-off, per level   flat         difference
+==============  ====================  ===========  ==========
+top own         17.66                 17.83        +0.17
+u_partition0    23.96                 24.09        +0.13
+u_partition1    23.96 (copied)        24.09        +0.13
+u_partition2    23.96 (copied)        24.08        +0.12
+u_partition3    23.96 (copied)        24.08        +0.12
+strip           113.50                114.17       +0.67
+==============  ====================  ===========  ==========
+
+The flat strip went from 151.42 to 114.17 mW (-24.6%). The four partitions
+again lie within 0.07% of each other.
 
 Not run
 -------
 
-* The top's whole sign-off run on ``top-route-36``: its kit DRC decks take
+* The top's whole sign-off run on ``top-route-37``: its kit DRC decks take
   more than three hours, and it goes with the release run.
 * ``make proof-bank-bypass`` to its end: with the partition's clock gates
   modelled on both clock edges the whole partition had not ended after 20

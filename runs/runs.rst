@@ -101,6 +101,12 @@ top-route-36         20c79f6  GDS, power, slack   +0.425   0        +0.057      
 flat-power-1         7dc60a4  flat power of 1.1   --       --       --              --        --   --
 flat-power-2         7dc60a4  flat power, FAIL    --       --       --              --        --   --
 gating-checks-1      2ba6402  gating checks       --       --       --              --        --   --
+partition-record-1   481de84  sign-off, PASS      +1.941   0        +0.095          0         0    241,999
+flat-power-3         7dc60a4  flat power          --       --       --              --        --   --
+top-route-37         81c2ee9  GDS, no drc         +0.637   0        +0.077          0         0    225,628
+top-figures-6        481de84  no drc, record      +0.637   0        +0.077          --        --   225,628
+flat-power-4         81c2ee9  flat power, FAIL    --       --       --              --        --   --
+flat-power-5         ef17c25  flat power          --       --       --              --        --   --
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Runs ``top-route-8`` to ``top-route-19`` were made in a working tree at
@@ -349,8 +355,15 @@ to 35 were made in the working tree with the hold share bounds that the
 record gives for each; 31 and 32 were stopped at the flow's report, whose
 WNS and TNS the row gives. ``top-route-36`` was made in the working tree
 with the content of ``20c79f6`` but a blank line. ``flat-power-2`` ran on
-``top-route-36`` and gave absurd figures (record, section *Flat strip
-power*). ``gating-checks-1`` is ``make gating-checks gating-checks-bad``:
+``top-route-36`` and gave absurd figures, while a sign-off run rewrote the
+partition's SPEF that it read (record, section *Flat strip power*).
+``partition-record-1`` is the partition's whole run with ``--record`` on
+``partition-route-7``, after the stations were gated, run in the working
+tree whose content was then committed as ``481de84``. ``top-route-37``
+repairs the scan control trees in the tree stage, and ``top-figures-6`` is
+every check of the top on it but drc and faults, with ``--record`` (29
+passed). ``flat-power-3`` to ``flat-power-5`` are the flat strip runs on
+``top-route-36`` and ``top-route-37``. ``gating-checks-1`` is ``make gating-checks gating-checks-bad``:
 23 bench runs passed with every register group checked, the narrowed gates
 failed by name, the widened ones passed, and the repeated packet failed the
 access check.

@@ -28,10 +28,11 @@ supply straps and drops to its repeaters on TopMetal1.
 ## Release 1.2, in progress
 
 Release 1.2 lowers the power at the same outline, pins and timing. It is
-not released yet: the layouts below have passed the partition's whole
-sign-off run and the top's power and slack checks, and the release run
-from a clean checkout is still to come. Release 1.1 (commit `9d3f8a3`)
-stays the signed-off state.
+not released yet. The candidate is commit `481de84`: the partition's whole
+sign-off run gives SIGNOFF PASS on its layout, and the top passes every
+check but drc (not run) on its own; `make signoff` from a clean checkout of
+that commit, the release runs and `make handoff` are still to come.
+Release 1.1 (commit `9d3f8a3`) stays the signed-off state.
 
 Sign-off's power check of release 1.1 was broken down by group and unit
 (`make power-breakdown`, run record *Partition power*). Most of the
@@ -42,31 +43,32 @@ and the inserts run on a third of the cycles. The partition now holds those
 registers behind 28 new clock gates, and the top gates the data words of
 its north stations (power note, doc/power.rst).
 
-| Figure, sign-off's power check | Release 1.1 | Release 1.2 target | Now (`partition-route-7`, `top-route-36`) |
+| Figure | Release 1.1 | Release 1.2 target | Candidate (`partition-record-1`, `top-figures-6`) |
 |---|---|---|---|
-| Partition `power_mw` | 32.47 mW | at most 29.2 mW | 24.26 mW |
-| Partition `workload_energy_nj` (103,009 ns) | 3,344.8 nJ | at least 10% less | 2,498.6 nJ (-25%) |
+| Partition `power_mw` | 32.47 mW | at most 29.2 mW | 23.96 mW |
+| Partition `workload_energy_nj` (103,009 ns) | 3,344.8 nJ | at least 10% less | 2,468.0 nJ (-26%) |
 | Partition SRAM macros | 15.93 mW | | 15.50 mW |
-| Partition registers | 10.19 mW | | 4.92 mW |
+| Partition registers | 10.19 mW | | 4.78 mW |
 | Partition clock network | 3.84 mW | | 2.14 mW |
-| Partition logic and repair buffers | 2.51 mW | | 1.69 mW |
-| Strip (top's `power_mw`) | 150.24 mW | at most 137.2 mW | 114.73 mW |
-| Top's own cells | 20.35 mW | at most 20.4 mW | 17.71 mW |
-| Strip, flat across both levels (`make flat-power`) | 151.42 mW | reported | open: the analysis fails on the gated layout |
-| Partition setup at sign-off, slow | +2.004 ns | at least +0.30 ns | +1.941 ns |
-| Partition hold at sign-off, fast | +0.082 ns | met | +0.095 ns |
-| Top setup at sign-off, slow | +0.449 ns | at least +0.30 ns | +0.425 ns |
+| Partition logic and repair buffers | 2.51 mW | | 1.53 mW |
+| Strip (top's `power_mw`) | 150.24 mW | at most 137.2 mW | 113.50 mW |
+| Top's own cells | 20.35 mW | at most 20.4 mW | 17.66 mW |
+| Strip, flat across both levels (`make flat-power`) | 151.42 mW | reported | 114.17 mW |
+| Partition setup / hold at sign-off | +2.004 / +0.082 ns | at least +0.30 ns / met | +1.941 / +0.095 ns |
+| Top setup / hold at sign-off | +0.449 / +0.052 ns | at least +0.30 ns / met | +0.637 / +0.077 ns |
 | Least hold share, flat timing | +0.057 ns | at least 0.030 ns | +0.055 ns |
+| Static IR drop, partition / top | 0.20% / 0.96% | at most 1.5% each | 0.12% / 0.75% |
 | Throughput and latency, two lanes / one lane | 1,000 and 19 / 500 and 23 | as 1.1 | 1,000 and 19 / 500 and 23 |
+
+The partition's figures come from `partition-route-7` (commit `a0b0ee6`,
+rebuilt unchanged at `481de84`), the top's from `top-route-37` (commit
+`81c2ee9`) and the flat strip from `flat-power-5`.
 
 Open for release 1.2:
 
 - the release run: `make signoff` from a clean checkout, the top's whole
   sign-off run with its DRC stand-in, `--release` at both levels and
   `make handoff`.
-- the flat strip power after the change: on `top-route-36` the analysis
-  gave registers and clock cells an absurd internal power (1e22 W), and the
-  script now fails such a figure.
 - `make proof-bank-bypass`: with the gates modelled on both clock edges the
   proof found a counterexample whose trace has not been read, so it is out
   of CI and mutant survivor 107 stays listed (power note, section

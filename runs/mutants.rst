@@ -164,3 +164,34 @@ for reasons that we can show.
   The partition bench, where packets do arrive behind hits, catches the
   mutant.
 * Survivor 108 stays proved equivalent by ``make proof-bank-bypass``.
+
+
+After the clock gates of release 1.2
+------------------------------------
+
+The partition's whole run ``partition-record-1`` gives 29 of 30 and 19 of
+20, with survivors 31 and 107, and the top's run ``top-figures-6`` gives 29
+of 30 and 19 of 20 with survivors 23 and 91, the same two mutants as before
+(the reset stage's scan-mode bypass is now number 23). The new expressions
+of the gates moved the numbers and the draw at the partition.
+
+* Survivor 107 is the bank 1 bypass compare without its write enable, the
+  earlier 108. ``make proof-bank-bypass`` no longer decides it: with the
+  partition's gates modelled on both clock edges it found a counterexample
+  in which a hit starts while the banks are still being cleared, which
+  the formal harness allows because it does not hold ``col_valid`` to the
+  partition's credits. Its trace has not been read further, so the
+  survivor stays listed without a proof.
+* Survivor 31 (``hcm_config.sv``, the packet decode ``go`` without its
+  ``state == IDLE`` term) lets a readback packet run again while it waits
+  in ``REGISTER_SEND``, ``READ_WAIT`` or ``SEND_LOW``. The repeat reads the
+  same register or table word and changes no output, so no bench run can
+  see it at the ports. ``verif/hcm_access_checks.sv`` holds a table
+  access, a register read and a packet credit to the idle state, and
+  ``make gating-checks-bad`` shows it failing on the mutated decode::
+
+      ACCESS CHECK FAIL: register read in state 1
+
+  Sign-off's design check refuses a bench that binds into the design, so
+  this check runs in ``make gating-checks`` (CI and ``make signoff``) and
+  the survivor stays in sign-off's list.

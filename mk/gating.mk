@@ -79,9 +79,9 @@ gating-checks:
 	$(call gating_runs,$(GATING_BUILD)/one_lane,$(GATING_ONE_LANE_RUNS),$(GATING_TOP_GROUPS))
 
 # Gates that miss loads must be reported by name, and the same gates held
-# open must pass, since a load the design does not need is harmless. A
-# configuration packet that runs a second time from a state other than idle
-# must be reported too, although it changes no output. The
+# open must pass, since a load the design does not need is harmless. The
+# narrowed copy also lets a configuration packet run a second time from a
+# state other than idle, which changes no output but must be reported. The
 # error limit is raised so that the run reports every register that fails.
 gating-checks-bad:
 	$(call gating_variant,$(GATING_BAD)/closed,$(GATING_CASE)/close_gates.sed)
@@ -92,9 +92,7 @@ gating-checks-bad:
 	@echo "closed gates: $$(grep -c 'GATING CHECK FAIL' $(GATING_BAD)/closed/run.log) failing checks," \
 	  "bench verdict: $$(grep -m 1 -e '^BENCH PASS' -e '^BENCH FAIL' $(GATING_BAD)/closed/run.log)"
 	grep -m 1 'GATING CHECK FAIL' $(GATING_BAD)/closed/run.log
+	grep -m 1 'ACCESS CHECK FAIL' $(GATING_BAD)/closed/run.log
 	diff $(GATING_CASE)/expected_fails.txt $(GATING_BAD)/closed/fails.txt
 	$(call gating_variant,$(GATING_BAD)/open,$(GATING_CASE)/open_gates.sed)
 	$(call gating_runs,$(GATING_BAD)/open,test=workload,$(GATING_TOP_GROUPS))
-	$(call gating_variant,$(GATING_BAD)/config,$(GATING_CASE)/config_rerun.sed)
-	-timeout 300 $(GATING_BAD)/config/obj/bench +test=config +period_ns=$(BENCH_PERIOD_NS) > $(GATING_BAD)/config/run.log 2>&1
-	grep -m 1 'ACCESS CHECK FAIL' $(GATING_BAD)/config/run.log

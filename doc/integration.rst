@@ -370,9 +370,9 @@ strip to 113.50 mW, of which the top's own logic takes 17.66 mW, with a
 static drop of 0.12% in the partition and 0.75% in the top (runs
 ``partition-record-1`` and ``top-figures-6``). The same workload on both
 levels' netlists together gives 114.17 mW (``make flat-power``, run
-``flat-power-5``). Those layouts have not had the top's whole sign-off run
-yet, which comes with the release. The breakdown by group and unit is in
-the power note.
+``flat-power-5``). These are the layouts of release 1.2, which
+``clean-signoff-11`` rebuilt from a clean checkout. The breakdown by group
+and unit is in the power note.
 
 The top's analysis above holds every TopMetal2 strap at the supply over its
 whole length. ``make ir-top-end-fed`` repeats it with the supply fed only at

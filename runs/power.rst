@@ -161,11 +161,18 @@ strip           113.50                114.17       +0.67
 The flat strip went from 151.42 to 114.17 mW (-24.6%). The four partitions
 again lie within 0.07% of each other.
 
+Release run
+-----------
+
+``clean-signoff-11`` rebuilt ``partition-route-7`` and ``top-route-37`` bit
+for bit from a clean checkout of ``481de84``. The partition gave SIGNOFF
+PASS and the top SIGNOFF OPEN with drc's ``run`` alone open under its tool
+row, and every own check passed. ``partition-release-7`` gave SIGNOFF PASS
+and ``top-release-10`` SIGNOFF FAIL on that row alone.
+
 Not run
 -------
 
-* The top's whole sign-off run on ``top-route-37``: its kit DRC decks take
-  more than three hours, and it goes with the release run.
 * ``make proof-bank-bypass`` to its end: with the partition's clock gates
   modelled on both clock edges the whole partition had not ended after 20
   minutes, and with the logic after the bank read data stage cut abc pdr

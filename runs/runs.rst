@@ -107,6 +107,10 @@ top-route-37         81c2ee9  GDS, no drc         +0.637   0        +0.077      
 top-figures-6        481de84  no drc, record      +0.637   0        +0.077          --        --   225,628
 flat-power-4         81c2ee9  flat power, FAIL    --       --       --              --        --   --
 flat-power-5         ef17c25  flat power          --       --       --              --        --   --
+clean-signoff-11     481de84  make signoff, OPEN  +0.637   0        +0.077          0         0    225,628
+partition-release-7  481de84  --release, PASS     +1.941   0        +0.095          0         0    241,999
+top-release-10       481de84  --release, FAIL     +0.637   0        +0.077          --        --   --
+handoff-3            481de84  make handoff        +0.637   0        +0.077          --        --   --
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Runs ``top-route-8`` to ``top-route-19`` were made in a working tree at
@@ -368,3 +372,20 @@ passed). ``flat-power-3`` to ``flat-power-5`` are the flat strip runs on
 failed by name, the widened ones passed, and the repeated packet failed the
 access check.
 
+
+
+``clean-signoff-11`` is ``make signoff`` from a clean checkout of the
+release 1.2 commit, with an empty home folder and an empty build folder,
+started at the session's 105th minute and ended after 3 h 56 min with
+exit 0. It rebuilt both levels
+bit for bit equal to ``partition-route-7`` and ``top-route-37`` (DEF MD5
+``28159fd9`` and ``b39c22f8``). The partition gave SIGNOFF PASS and the top
+SIGNOFF OPEN, with 30 checks passed and drc's ``run`` open under its tool
+row after the extra front-end and latch-up decks stopped at 180 minutes;
+the main rules' report marked M2.a and M2.b four times each again. Every
+own check passed. ``partition-release-7`` and ``top-release-10`` are the
+release runs on the same build, started beside it: SIGNOFF PASS at the
+partition, and SIGNOFF FAIL at the top on drc's ``run`` alone, with 30
+checks passed. ``handoff-3`` is ``make handoff`` in the same checkout after
+``make signoff``.
+\n

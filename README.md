@@ -12,27 +12,39 @@ hash banks, 20 SRAM macros in all, in a 5:1 strip between the hit finder
 
 ![The routed strip](doc/images/hcm_top_gds.png)
 
-The picture is the routed and merged GDS of the top (run `top-route-28`,
-drawn by `make picture-top`): four partitions in a row, each with its two U
+The picture is the routed and merged GDS of the top (run `top-route-37`,
+release 1.2, drawn by `make picture-top`): four partitions in a row, each with its two U
 banks along the north edge, the wire-pair table against the west side of the
 middle band and the two V banks along the south edge, between the north and
 south bands of the top.
 
 ![The clock trunk at the centre tap](doc/images/hcm_top_trunk.png)
 
-The clock trunk of release 1.1 round the centre tap of the north band (run
-`top-route-28`, TopMetal1 and TopMetal2 only): supply straps grey, trunk
+The clock trunk round the centre tap of the north band (run
+`top-route-37`, TopMetal1 and TopMetal2 only): supply straps grey, trunk
 nets red, other nets blue. The trunk runs in the gaps between the TopMetal2
 supply straps and drops to its repeaters on TopMetal1.
 
-## Release 1.2, in progress
+## Release 1.2 (commit `481de84`)
 
-Release 1.2 lowers the power at the same outline, pins and timing. It is
-not released yet. The candidate is commit `481de84`: the partition's whole
-sign-off run gives SIGNOFF PASS on its layout, and the top passes every
-check but drc (not run) on its own; `make signoff` from a clean checkout of
-that commit, the release runs and `make handoff` are still to come.
-Release 1.1 (commit `9d3f8a3`) stays the signed-off state.
+Release 1.2 is commit `481de84`. It lowers the power at the same outline,
+pins and timing. `make signoff` from a clean checkout of it, with an empty
+build folder, rebuilt both levels bit for bit equal to `partition-route-7`
+and `top-route-37` (run `clean-signoff-11`).
+
+- **Signed off:** the partition, SIGNOFF PASS in its whole run and in
+  `signoff run --release` (runs `clean-signoff-11`, `partition-release-7`).
+- **Open, with stand-ins:** the top ends at SIGNOFF OPEN with 30 checks
+  passed, as in release 1.1. Its only open item is drc's `run`, under the
+  tool row `hcm_top:drc:run`: the kit's extra front-end and latch-up decks
+  stopped at sign-off's 180 minutes. `make drc-windows-top` stands in and
+  passed, and the main rules' report marks M2.a and M2.b four times each
+  again (tool rows, stand-in `make metal-rule-top`). `signoff run
+  --release` of the top gives SIGNOFF FAIL on that row alone (run
+  `top-release-10`). Excerpts are in `runs/signoff_hcm_top_whole_1.2.txt`
+  and `runs/signoff_hcm_top_release_1.2.txt`.
+- **Release 1.1** (commit `9d3f8a3`) and **release 1.0** (commit `223ec32`,
+  the last whose top gives SIGNOFF PASS) can be rebuilt from their commits.
 
 Sign-off's power check of release 1.1 was broken down by group and unit
 (`make power-breakdown`, run record *Partition power*). Most of the
@@ -43,7 +55,7 @@ and the inserts run on a third of the cycles. The partition now holds those
 registers behind 28 new clock gates, and the top gates the data words of
 its north stations (power note, doc/power.rst).
 
-| Figure | Release 1.1 | Release 1.2 target | Candidate (`partition-record-1`, `top-figures-6`) |
+| Figure | Release 1.1 | Release 1.2 target | Release 1.2 (`clean-signoff-11`) |
 |---|---|---|---|
 | Partition `power_mw` | 32.47 mW | at most 29.2 mW | 23.96 mW |
 | Partition `workload_energy_nj` (103,009 ns) | 3,344.8 nJ | at least 10% less | 2,468.0 nJ (-26%) |
@@ -59,24 +71,37 @@ its north stations (power note, doc/power.rst).
 | Least hold share, flat timing | +0.057 ns | at least 0.030 ns | +0.055 ns |
 | Static IR drop, partition / top | 0.20% / 0.96% | at most 1.5% each | 0.12% / 0.75% |
 | Throughput and latency, two lanes / one lane | 1,000 and 19 / 500 and 23 | as 1.1 | 1,000 and 19 / 500 and 23 |
+| Flow's final slack against sign-off's | partition within 0.027 ns, top within 0.001 ns | within 0.05 ns | top within 0.001 ns; partition within 0.006 ns but 0.079 ns in shift at the slow corner (open) |
 
-The partition's figures come from `partition-route-7` (commit `a0b0ee6`,
-rebuilt unchanged at `481de84`), the top's from `top-route-37` (commit
-`81c2ee9`) and the flat strip from `flat-power-5`.
+Every own check of `make signoff` passed on these layouts: flat timing in
+both modes at both corners, level figures, the scan shift through all four
+chains, the four-state reset check, the testbench with two lanes and with
+one, the antenna, metal area and metal rule probes of the top, the windowed
+DRC, the gating checks, the power breakdown and the flat power. `make
+handoff` ran to its end (run `handoff-3`, manifest
+`runs/handoff_manifest_1.2.txt`) and found the outlines, pin positions and
+pin orders equal to release 1.0's.
 
-Open for release 1.2:
+Open for release 1.2, besides the tool rows above:
 
-- the release run: `make signoff` from a clean checkout, the top's whole
-  sign-off run with its DRC stand-in, `--release` at both levels and
-  `make handoff`.
+- the flow's final report reads the partition's worst shift-mode path at the
+  slow corner, the recovery from `rst_n` into the output data register now
+  behind its clock gate, 0.079 ns below sign-off (25.741 against 25.820 ns).
+  It reads port paths against the reference pin's early or late arrival
+  where sign-off takes one, and the partition, unlike the top, does not set
+  its port delays again for each corner.
 - `make proof-bank-bypass`: with the gates modelled on both clock edges the
-  proof found a counterexample whose trace has not been read, so it is out
-  of CI and mutant survivor 107 stays listed (power note, section
-  *Checks*).
+  proof found a counterexample in which a hit starts while the banks are
+  still being cleared, which the formal harness allows; it is out of CI and
+  mutant survivor 107 stays listed (power note, section *Checks*).
 - a new mutant survivor at the partition, the configuration decode without
   its idle test (`rtl/partition/hcm_config.sv`), which only repeats a
   packet's table read; `make gating-checks-bad` shows the access check
   catching it, but sign-off's bench cannot hold a bound check.
+- as in release 1.1: the repairs before the final report time on the
+  router's own extraction, the flow does not time the typical corner, and
+  the windowed DRC sees only a window's piece of a polygon that a window
+  cuts.
 
 ## Release 1.1 (commit `9d3f8a3`)
 

@@ -463,8 +463,10 @@ levels, 39 files).
        antenna data of every pin
      - the view stage of each level
    * - ``lib``
-     - ``hcm_top_*.lib`` and ``hcm_partition_*.lib`` at the slow, typical and
-       fast corners, each corner written in a session of its own
+     - ``hcm_top_*.lib`` and ``hcm_partition_*.lib`` in function mode at the
+       slow, typical and fast corners, each corner written in a session of
+       its own. Shift mode is timed on the netlist with the SPEF and the
+       shift constraints.
      - the view stage of each level
    * - ``netlist``
      - ``hcm_top.v`` and ``hcm_partition.v``, the final netlists

@@ -111,13 +111,19 @@ leaves after the results of every earlier hit and before those of every
 later hit. A register write to target 7 takes effect in all four partitions.
 Packets execute in acceptance order.
 
+An ignored packet holds the streams in the same way, waits for every earlier
+result to leave, and is complete once it has been counted. The streams open
+again within 20 edges after the last earlier result and the packet's own
+readback words have left on ``trip``.
+
 An induction hit accepted at the same edge as a packet, or earlier, counts as
 earlier: it is routed with the ranges and written into the banks with the
 window from before the packet. The top holds every stream from the edge after
 the packet's acceptance, and a write takes effect in a partition no earlier
 than one edge after the packet leaves the partition input register, so the
 induction hit that shares the packet's edge has passed its range and window
-stages by then.
+stages by then. A word dropped at the same edge as a packet, or earlier,
+also counts as earlier.
 
 
 Output word
@@ -170,8 +176,10 @@ Bits       Field
 Registers
 ---------
 
-Top registers (target 4). Counters saturate at 65,535 and are cleared only
-by reset.
+The counters of both levels saturate at 65,535 and are cleared only by
+reset.
+
+Top registers (target 4).
 
 =============  ======================  ====  =====  ==================================
 Address        Name                    Bits  Reset  Access
@@ -276,9 +284,9 @@ collection charge ``qc``:
 
 The best candidate has the lowest score, the lowest index among equal
 scores. With no matched candidate the status is 0. With one, or when the
-second-lowest score exceeds the lowest by more than ``THRESHOLD``, the
-status is 1. Otherwise it is 2 (ambiguous), and the best candidate is still
-reported.
+lowest score among the other matched candidates exceeds the best score by
+more than ``THRESHOLD``, the status is 1. Otherwise it is 2 (ambiguous),
+and the best candidate is still reported.
 
 
 Acceptance and throughput
@@ -300,9 +308,10 @@ From reset until every partition has finished its clear, all three
 
 Each partition has eight credits. A collection hit takes one at its
 acceptance, and the credit comes back when the hit's result leaves the
-partition. Credits therefore stop acceptance under output backpressure,
-before a partition's FIFOs fill, and an accepted hit never waits for the
-packer inside a partition.
+partition. A credit can be used for an acceptance at the latest at the edge
+after its result is transferred on ``trip``. Credits therefore stop
+acceptance under output backpressure, before a partition's FIFOs fill, and
+an accepted hit never waits for the packer inside a partition.
 
 Results of one partition leave in acceptance order. Results of different
 partitions may interleave in any order. ``trip`` gives one word per cycle

@@ -100,8 +100,9 @@ Margin                               5           1
 ===================================  ==========  ========
 
 The bound must hold for every accepted hit with a full candidate list, also
-in a burst on one partition. The top therefore accepts a collection hit only
-when its partition can start it at once. It keeps a registered ready flag per
+in a burst on one partition. The top accepts a collection hit only at the
+partition's start spacing and with a credit, so a hit starts at once unless
+replays of earlier hits delay it. It keeps a registered ready flag per
 partition, built from the acceptances of the last cycles and the partition
 credits, and drives ``hit_c_ready`` from the flag that the wire
 bits of the offered word select. That leaves 8.51 - 3.4 - 3.4 - 0.25 =

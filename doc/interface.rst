@@ -255,13 +255,19 @@ Time is binned into buckets of 64 ticks, ``bucket(t) = t[13:6]``. An
 induction hit of wire ``w`` is stored for bucket ``k`` in
 
 * bank ``w[0] XOR k[0]``,
-* slot ``{w[5:1], k[3:1]}`` (8 bits),
+* slot ``{w[5] XOR k[0], w[4:1], k[3:1]}`` (8 bits),
 * entry ``{1, w[9:6], w[0], tick[13:0], charge[11:0]}`` (valid, tag, tick, charge).
 
 Each induction hit is stored for its own bucket ``c = bucket(tick)``. When
 ``tick[5:0] + WINDOW_LO + WINDOW_HI >= 64`` it is also stored for bucket
 ``c + 1`` (mod 256), in the other bank, in the same cycle. A write replaces
 the slot's entry.
+
+Over the two buckets of one pair, two wires share a bank and slot only
+when their bits [5:0] are equal or differ by ``XOR 33``, so neighbouring
+wires never displace each other, and the tag tells the sharing wires apart.
+Two candidates whose U wires, or V wires, differ in bit 0 are read from
+different banks.
 
 For a collection hit with tick ``tc``, the probe bucket is
 ``k = bucket((tc + WINDOW_HI) mod 2^14)``. For each valid candidate, the U
@@ -392,37 +398,60 @@ therefore seen by every probe of it.
 Scrub and the time-order rule
 -----------------------------
 
-Entries are not removed by probes. Each partition keeps the bucket pair
-``n = tc[9:7]`` of the last collection hit that it started. From the first
-start after the clear on, the partition rewrites as invalid, on cycles in
-which a bank's port A has no insert, every slot ``{x, (n + 4) mod 8}``
-(x = 0 to 31) of all four banks, and starts over when ``n`` changes. The
-reference model applies this as one step: when a started hit changes ``n``,
-slot group ``(n + 4) mod 8`` of every bank becomes invalid. A scrub or
-clear write defines only the valid bit, and the other fields of an
-invalid entry are free.
+Probes do not remove entries. A scrub removes them by their age, measured
+against a time base that the top keeps from all three streams.
+
+The top's time base ``B`` is a bucket number (8 bits) taken from every hit
+that the top accepts and does not drop (U hits, V hits and collection hits,
+but no packet). At each edge, for each such hit in the order collection, U,
+V, ``B`` becomes ``bucket(tick)`` when ``B`` is unset or when
+``(bucket(tick) - B) mod 256 < 128``. ``B`` is unset after reset and after
+7,680 consecutive edges without such a hit. The top sends every partition
+the epoch ``E = B[7:5]`` on ``time_epoch``, or ``(B[7:5] + 4) mod 8`` while
+``B`` is unset. The epoch that a hit accepted at edge ``a`` sets is in every
+partition's epoch register after edge ``a + 3``, two edges before its
+entries are written.
+
+An entry's age is ``(E - tick[13:11]) mod 8``, and a valid entry of age 2
+to 6 is dead. The scrub of each bank reads its slots in turn (0 to 255, then
+again) on port A, in cycles in which port A has no insert, and never at two
+edges in a row. A dead entry is written invalid in the next cycle in which
+port A has no insert, unless an insert writes its slot first. The scrub
+starts when the clear has ended. A scrub or clear write defines only the
+valid bit, and the other fields of an invalid entry are free.
+
+The reference model applies the scrub as one rule: an entry no longer fits
+once ``B`` has moved forward by 128 buckets or more in total since the entry
+was written, or has been unset since then.
 
 Results are exact, and the model predicts them, when the hit finder keeps
 to this rule:
 
-* a time base ``T`` rises by at most one tick per cycle and never falls;
+* its time ``T`` rises by at most one tick per cycle and never falls;
 * every hit accepted at edge e has a tick within 32 ticks of ``T(e)``,
   modulo 2^14;
-* the ticks of the collection hits of one partition never fall (modulo the
-  wrap), and ``T`` rises by at most 32 ticks between two successive
-  collection hits of one partition;
 * each partition receives at most 32 hits of each induction plane in any
-  64 cycles.
+  64 cycles;
+* a collection hit is accepted fewer than 7,680 edges after every induction
+  hit that fits it.
 
-Under this rule ``n`` moves by at most one bucket pair per start and at most
-once in 64 cycles, so each bank has at least 32 idle port-A cycles to finish
-the scrub of a group before ``n`` moves again. Every entry that a later probe
-could match lies within two bucket pairs of ``n``, so the scrub never removes
-it, and every group is scrubbed once per 1,024 ticks, so no entry outlives a
-wrap of the tick. Note that a partition must receive collection hits while
-``T`` advances: one that only receives induction hits keeps ``n`` and would
-keep stale entries. Hits outside the rule are accepted and processed, but
-their results are free.
+The last item holds for any window at a tick rate of 2 MHz, which gives
+about 59 cycles a tick. Under this rule ``B`` is never more than 32 ticks
+ahead of ``T`` and moves forward by fewer than 128 buckets at a time. A dead
+entry is at least 33 buckets older than ``B``, so it fits no probe within the
+rule and the scrub never removes an entry that such a probe needs. A bank has
+at least 32 free port-A cycles in any 64, and the scrub spends at most three
+of them on a slot, so it reads every slot within 1,536 cycles. An entry
+stays dead while ``B`` moves through five epochs, at least 10,176 cycles, so
+it is removed long before its tick could fit a probe one wrap later. After
+7,680 edges without a hit the epoch moves by four, every entry is dead, and
+the idle banks are swept within 768 cycles. The time base follows every
+stream, so a partition without collection hits, or with sparse ones, keeps
+no stale entry.
+
+Hits outside the rule are accepted and processed, and each collection hit
+still gives one result with its wire and tick, in order, but the status,
+U, V, index and score of their results are free.
 
 
 Reset
@@ -476,6 +505,9 @@ Case                                            Outcome
 Probe and write of one slot at one edge         the probe returns the written entry
 Own and next-bucket write of one hit            always different banks, both written
 Insert and scrub on one bank port A             the insert is written, the scrub waits
+Insert into a slot that the scrub found dead    the insert's entry stays, the scrub write is
+                                                dropped
+Probe and scrub read of one slot at one edge    both return the stored entry
 Two lanes need one bank of a plane              lane 0 probes, lane 1 one edge later (replay)
 Table load against hits                         the load waits for earlier results to leave;
                                                 later hits use the new word
@@ -509,6 +541,7 @@ Port                  Dir   Width  Use
 ``col_valid``         in    1      collection word, one per cycle with a credit
 ``col_data``          in    39     collection hit or configuration packet
 ``col_ready``         out   1      credit return, one credit per cycle high
+``time_epoch``        in    3      epoch of the top's time base
 ``ind_u_valid``       in    1      U hit
 ``ind_u_data``        in    36     U hit wire, tick and charge
 ``ind_u_ready``       out   1      high once cleared, until reset

@@ -26,8 +26,9 @@ The top has a north band, the row of partitions and a south band.
 
 * The north band takes the three hit streams in the middle third of the
   north edge. Behind the input registers sit the configuration decoder, the
-  top registers, the collection router and the induction multicast. One
-  station above each partition registers the words on their way into it.
+  top registers, the collection router, the induction multicast and the
+  time base. One station above each partition registers the words and the
+  time base's epoch on their way into it.
 * Each partition receives collection words and induction hits on its north
   edge and returns result and readback words on its south edge.
 * The south band has one station below each partition, the merge at the
@@ -170,21 +171,29 @@ this plan left open or settled differently.
   review*). With reserved slots an accepted hit never waits for the packer,
   and neither FIFO can overflow.
 * **Hash and bucket size.** Buckets are 64 ticks wide. The slot is
-  ``{w[5:1], k[3:1]}`` and the tag ``{w[9:6], w[0]}``. A 32-bit entry holds
-  the valid bit, the full 14-bit tick and the 12-bit charge, which leaves 5
-  tag bits. Bit 0 of the wire must be one of them. The next-bucket copy of
-  wire ``w`` lands in the same bank and slot as a probe of wire ``w ^ 1``
-  for the current bucket, and without bit 0 in the tag that probe would
-  match it. The full window is shorter than a bucket, so one probe per
-  candidate sees all hits in the window.
-* **Scrub.** Entries age out by a scrub of slot group ``(n + 4) mod 8``,
-  where ``n`` is the bucket pair of the last collection hit started. Under
-  the time-order rule any entry that a later probe could match lies within
-  three bucket pairs of ``n``, so group ``n + 4`` holds only dead entries.
-  The rule also allows at most 64 hits per induction plane in 128 cycles,
-  and each hit writes a bank at most once, so each bank port A is idle on
-  at least 64 of any 128 cycles against the 32 slots of a group. Without
-  the scrub an entry would match again one wrap of the 14-bit tick later.
+  ``{w[5] ^ k[0], w[4:1], k[3:1]}`` and the tag ``{w[9:6], w[0]}``. A
+  32-bit entry holds the valid bit, the full 14-bit tick and the 12-bit
+  charge, which leaves 5 tag bits. The bank ``w[0] ^ k[0]`` puts the
+  next-bucket copy of a hit in the other bank, written in the same cycle,
+  and two candidates of different ``w[0]`` in different banks. Bit 5 of
+  the slot is inverted in odd buckets, so that over the two buckets of a
+  pair a location is shared only by wires ``w`` and ``w ^ 33``: a track
+  that crosses neighbouring wires at one time keeps all its entries. The
+  tag holds bit 0, which tells those two wires apart. The full window is
+  shorter than a bucket, so one probe per candidate sees all hits in the
+  window.
+* **Scrub.** Entries age against a time base that the top keeps from
+  every hit it accepts on all three streams, since only the top sees them
+  all. The top sends each partition the epoch of that time base (2,048
+  ticks, three bits). Port A of each bank reads its slots in turn on free
+  cycles and writes invalid each entry that is two to six epochs old. Such
+  an entry is over 2,000 ticks old and can fit no probe, and it stays in
+  that range for over 10,000 cycles, while a pass over the bank takes at
+  most 1,536. No entry can therefore match again one wrap of the 14-bit
+  tick later, whatever the collection hits of its partition do. A long
+  silence on every stream would hide a wrap from the time base, so after
+  7,680 edges without a hit the top moves the epoch by four, which ages
+  every entry out.
 * **Time-order rule.** The specification states the limits on time
   disorder and rate that the hit finder must keep (*Sambava-HCM interface*,
   section "Scrub and the time-order rule"). Within them the reference model

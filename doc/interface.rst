@@ -560,6 +560,12 @@ accepted hit word (wire, tick and charge at [35:26], [25:12] and [11:0]).
 The plane is known from the port and the reserved bits are ignored, so
 neither is passed.
 
+``time_epoch`` is the epoch ``E`` of the top's time base (see Scrub and
+the time-order rule), registered in the station and sampled by the
+partition at every edge. The epoch sampled at an edge already counts the hit
+of every word sampled on ``col_data``, ``ind_u_data`` or ``ind_v_data`` at
+that edge or earlier.
+
 ``col_valid`` high is a transfer by itself. The top sends a word only while
 it holds a credit. After its clear the partition raises ``ind_u_ready`` and
 ``ind_v_ready`` and returns its eight credits on ``col_ready`` in eight

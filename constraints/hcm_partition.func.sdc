@@ -27,7 +27,7 @@ source /opt/signoff/sdc.tcl
 set clock_ref [at_mean_arrival clk]
 
 # NORTH INTERFACE
-set north_inputs [get_ports {rst_n col_valid col_data[*] ind_u_valid ind_u_data[*] ind_v_valid ind_v_data[*]}]
+set north_inputs [get_ports {rst_n col_valid col_data[*] time_epoch[*] ind_u_valid ind_u_data[*] ind_v_valid ind_v_data[*]}]
 set_input_delay {*}$clock_ref -max 2.5 $north_inputs
 set_input_delay {*}$clock_ref -min 0.0 $north_inputs
 

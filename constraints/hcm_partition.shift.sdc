@@ -35,7 +35,7 @@ set_output_delay {*}$clock_ref -min 0.0 [get_ports {scan_out[*]}]
 # FUNCTIONAL PORTS
 # D pins and output registers still hold setup and hold checks while the
 # chains shift.
-set inputs [get_ports {rst_n col_valid col_data[*] ind_u_valid ind_u_data[*] ind_v_valid ind_v_data[*] res_ready}]
+set inputs [get_ports {rst_n col_valid col_data[*] time_epoch[*] ind_u_valid ind_u_data[*] ind_v_valid ind_v_data[*] res_ready}]
 set_input_delay {*}$clock_ref -max 8.0 $inputs
 set_input_delay {*}$clock_ref -min 0.0 $inputs
 

@@ -43,6 +43,7 @@
       "rtl/top/hcm_north_station.sv",
       "rtl/top/hcm_output_merge.sv",
       "rtl/top/hcm_south_station.sv",
+      "rtl/top/hcm_time_base.sv",
       "rtl/top/hcm_top.sv",
       "model/hcm_model.sv",
       "tb/hcm_tb_pkg.sv",

@@ -26,6 +26,7 @@
     "rtl/top/hcm_north_station.sv",
     "rtl/top/hcm_output_merge.sv",
     "rtl/top/hcm_south_station.sv",
+    "rtl/top/hcm_time_base.sv",
     "rtl/top/hcm_top.sv"
   ],
   "inc": [],

@@ -33,7 +33,7 @@ set north {}
 foreach pattern {
   ind_u_valid ind_u_data* ind_u_ready
   rst_n scan_mode scan_en scan_in* clk scan_out*
-  col_valid col_data* col_ready
+  col_valid col_data* col_ready time_epoch*
   ind_v_valid ind_v_data* ind_v_ready
 } {
   lappend north {*}[port_group $block $pattern]

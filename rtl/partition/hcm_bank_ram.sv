@@ -1,16 +1,21 @@
-// Hash bank macro, written on port A and probed on port B.
+// Hash bank macro, written and scrubbed on port A and probed on port B.
 module hcm_bank_ram (
   input  logic        clk,
   input  logic        scan_en,
   input  logic        write_enable,
-  input  logic [7:0]  write_slot,
+  input  logic        scrub_read,
+  input  logic [7:0]  port_a_slot,
   input  logic [31:0] write_entry,
+  output logic [3:0]  scrub_fields,    // valid and tick[13:11] of the slot read on port A
   input  logic        read_enable,
   input  logic [7:0]  read_slot,
   output logic [31:0] read_entry
 );
 
   logic [31:0] macro_dout;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] port_a_dout;     // the scrub reads only the valid bit and the epoch
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        same_slot;
   logic        bypass;
   logic [31:0] bypass_entry;
@@ -19,16 +24,15 @@ module hcm_bank_ram (
   logic        read_clk;
 
   // MACRO
-  /* verilator lint_off PINCONNECTEMPTY */
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (write_enable),
+    .A_MEN       (write_enable || scrub_read),
     .A_WEN       (write_enable),
-    .A_REN       (1'b0),
-    .A_ADDR      (write_slot),
+    .A_REN       (scrub_read),
+    .A_ADDR      (port_a_slot),
     .A_DIN       (write_entry),
     .A_DLY       (1'b1),
-    .A_DOUT      (),
+    .A_DOUT      (port_a_dout),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
@@ -56,12 +60,11 @@ module hcm_bank_ram (
     .B_BIST_DIN  (32'd0),
     .B_BIST_BM   (32'd0)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // SAME-SLOT BYPASS
   // The macro gives no defined read when both ports hit one slot at one
   // edge, so the written entry is kept here and replaces the read data.
-  assign same_slot = write_enable && read_enable && (write_slot == read_slot);
+  assign same_slot = write_enable && read_enable && (port_a_slot == read_slot);
 
   hcm_clock_gate u_bypass_gate (
     .clk         (clk),
@@ -78,6 +81,9 @@ module hcm_bank_ram (
   always_ff @(posedge bypass_clk) begin
     bypass_entry <= write_entry;
   end
+
+  // SCRUB READ
+  assign scrub_fields = {port_a_dout[31], port_a_dout[25:23]};
 
   // READ DATA REGISTER
   // Loaded only after a read, which also covers every bypass.

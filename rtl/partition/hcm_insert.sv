@@ -76,8 +76,8 @@ module hcm_insert (
   always_ff @(posedge insert_clk) begin
     insert_spill <= ({2'b00, input_tick[5:0]} + {1'b0, window_span}) >= 8'd64;
     own_bank <= input_wire[0] ^ bucket[0];
-    own_slot <= {input_wire[5:1], bucket[3:1]};
-    next_slot <= {input_wire[5:1], next_pair};
+    own_slot <= {input_wire[5] ^ bucket[0], input_wire[4:1], bucket[3:1]};
+    next_slot <= {input_wire[5] ^ ~bucket[0], input_wire[4:1], next_pair};
     write_fields <= {input_wire[9:6], input_wire[0], input_tick, input_charge};
   end
 

@@ -13,6 +13,7 @@ module hcm_partition #(
   input  logic                      col_valid,
   input  logic [hcm_pkg::COL_W-1:0] col_data,    // hit word [38:0]
   output logic                      col_ready,
+  input  logic [2:0]                time_epoch,
   input  logic                      ind_u_valid,
   input  logic [hcm_pkg::IND_W-1:0] ind_u_data,  // hit word [37:2]
   output logic                      ind_u_ready,
@@ -95,6 +96,7 @@ module hcm_partition #(
   logic                  probe_busy;
 
   // banks, in the order U0, U1, V0, V1
+  logic [2:0]            epoch;
   logic                  cleared;
   logic                  clear_done;
   logic [1:0]            u_insert_enable;
@@ -105,8 +107,10 @@ module hcm_partition #(
   logic [30:0]           v_insert_fields;
   logic [3:0]            insert_enable;
   logic [3:0][7:0]       insert_slot;
+  logic [3:0]            scrub_read;
   logic [3:0]            scrub_enable;
   logic [3:0][7:0]       scrub_slot;
+  logic [3:0][3:0]       scrub_fields;
   logic [3:0]            bank_read_enable;
   logic [3:0][7:0]       bank_read_slot;
   logic [3:0][31:0]      bank_entry;
@@ -341,14 +345,24 @@ module hcm_partition #(
   assign insert_slot = {v_insert_slot, u_insert_slot};
 
   // CLEAR AND SCRUB
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      epoch <= 3'd0;
+    end else begin
+      epoch <= time_epoch;
+    end
+  end
+
   hcm_scrub u_scrub (
     .clk          (clk),
     .rst_n        (reset_n),
-    .start        (start),
-    .start_pair   (next_word[TICK_LO+9:TICK_LO+7]),
+    .epoch        (epoch),
     .insert_busy  (insert_enable),
+    .insert_slot  (insert_slot),
+    .read_fields  (scrub_fields),
+    .read_enable  (scrub_read),
     .write_enable (scrub_enable),
-    .write_slot   (scrub_slot),
+    .slot         (scrub_slot),
     .clear_done   (clear_done),
     .cleared      (cleared)
   );
@@ -371,8 +385,10 @@ module hcm_partition #(
       .clk          (clk),
       .scan_en      (scan_en),
       .write_enable (insert_enable[bank] || scrub_enable[bank]),
-      .write_slot   (insert_enable[bank] ? insert_slot[bank] : scrub_slot[bank]),
+      .scrub_read   (scrub_read[bank]),
+      .port_a_slot  (insert_enable[bank] ? insert_slot[bank] : scrub_slot[bank]),
       .write_entry  ({insert_enable[bank], plane_fields}),
+      .scrub_fields (scrub_fields[bank]),
       .read_enable  (bank_read_enable[bank]),
       .read_slot    (bank_read_slot[bank]),
       .read_entry   (bank_entry[bank])

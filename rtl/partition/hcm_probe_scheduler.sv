@@ -142,7 +142,8 @@ module hcm_probe_scheduler #(
   end
 
   // BANK READS
-  // Bank is wire bit 0 XOR bucket bit 0, slot is {wire[5:1], bucket[3:1]}.
+  // Bank is wire bit 0 XOR bucket bit 0. Slot bit 7 is wire bit 5 XOR bucket
+  // bit 0, so that neighbouring wires never share a slot over a bucket pair.
   always_comb begin
     u_read_enable = 2'b00;
     v_read_enable = 2'b00;
@@ -154,8 +155,10 @@ module hcm_probe_scheduler #(
       if (word_valid && send_valid[lane]) begin
         u_read_enable[u_bank[lane]] = 1'b1;
         v_read_enable[v_bank[lane]] = 1'b1;
-        u_read_slot[u_bank[lane]] = {send_u_wire[lane][5:1], word_tick_high[9:7]};
-        v_read_slot[v_bank[lane]] = {send_v_wire[lane][5:1], word_tick_high[9:7]};
+        u_read_slot[u_bank[lane]] = {send_u_wire[lane][5] ^ word_tick_high[6], send_u_wire[lane][4:1],
+                                     word_tick_high[9:7]};
+        v_read_slot[v_bank[lane]] = {send_v_wire[lane][5] ^ word_tick_high[6], send_v_wire[lane][4:1],
+                                     word_tick_high[9:7]};
       end
     end
   end

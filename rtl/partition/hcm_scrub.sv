@@ -1,12 +1,14 @@
-// Bank clear after reset and scrub of the bucket pair ahead of the collection time.
+// Bank clear after reset, then the scrub of entries aged against the time base.
 module hcm_scrub (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            start,
-  input  logic [2:0]      start_pair,
+  input  logic [2:0]      epoch,
   input  logic [3:0]      insert_busy,
+  input  logic [3:0][7:0] insert_slot,
+  input  logic [3:0][3:0] read_fields,    // valid and tick[13:11] read on port A
+  output logic [3:0]      read_enable,
   output logic [3:0]      write_enable,
-  output logic [3:0][7:0] write_slot,
+  output logic [3:0][7:0] slot,
   output logic            clear_done,
   output logic            cleared
 );
@@ -14,12 +16,9 @@ module hcm_scrub (
   logic            clearing;
   logic [7:0]      clear_slot;
 
-  logic            armed;
-  logic [2:0]      group;          // bucket pair being scrubbed, n + 4
-  logic [2:0]      start_group;
-  logic            restart;
-  logic [3:0]      active;
-  logic [3:0][4:0] position;
+  logic [3:0]      reading;         // a slot was read at the previous edge
+  logic [3:0]      kill_pending;
+  logic [3:0][7:0] position;
 
   // CLEAR
   assign clear_done = clearing && (clear_slot == 8'd255);
@@ -39,36 +38,43 @@ module hcm_scrub (
   end
 
   // SCRUB
-  assign start_group = {~start_pair[2], start_pair[1:0]};
-  assign restart = start && (!armed || (start_group != group));
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic       free;
+    logic [2:0] age;
+    logic       dead;
+    logic       overwritten;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      armed <= 1'b0;
-      group <= 3'd0;
-      active <= 4'b0000;
-      position <= '0;
-    end else if (restart) begin
-      armed <= 1'b1;
-      group <= start_group;
-      active <= 4'b1111;
-      position <= '0;
-    end else begin
-      for (int bank = 0; bank < 4; bank++) begin
-        if (active[bank] && !insert_busy[bank]) begin
-          position[bank] <= position[bank] + 5'd1;
-          if (position[bank] == 5'd31) begin
-            active[bank] <= 1'b0;
+    assign free = cleared && !insert_busy[bank];
+    assign age = epoch - read_fields[bank][2:0];
+    assign dead = read_fields[bank][3] && (age >= 3'd2) && (age <= 3'd6);
+
+    // An insert into the slot in hand replaces the entry that was read, so
+    // the kill of that entry is dropped.
+    assign overwritten = insert_busy[bank] && (insert_slot[bank] == position[bank]);
+
+    assign read_enable[bank] = free && !reading[bank] && !kill_pending[bank];
+    assign write_enable[bank] = clearing || (free && kill_pending[bank]);
+    assign slot[bank] = clearing ? clear_slot : position[bank];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reading[bank] <= 1'b0;
+        kill_pending[bank] <= 1'b0;
+        position[bank] <= 8'd0;
+      end else begin
+        reading[bank] <= read_enable[bank];
+        if (reading[bank]) begin
+          if (dead && !overwritten) begin
+            kill_pending[bank] <= 1'b1;
+          end else begin
+            position[bank] <= position[bank] + 8'd1;
           end
+        end else if (kill_pending[bank] && (overwritten || free)) begin
+          kill_pending[bank] <= 1'b0;
+          position[bank] <= position[bank] + 8'd1;
         end
       end
     end
-  end
-
-  // PORT A REQUESTS
-  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    assign write_enable[bank] = clearing || (active[bank] && !insert_busy[bank]);
-    assign write_slot[bank] = clearing ? clear_slot : {position[bank], group};
   end
 
 endmodule

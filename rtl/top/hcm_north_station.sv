@@ -13,6 +13,7 @@ module hcm_north_station
   input  logic [IND_W-1:0] cast_u_data,
   input  logic             cast_v_valid,
   input  logic [IND_W-1:0] cast_v_data,
+  input  logic [2:0]       epoch,
 
   // CREDITS
   input  logic             take,
@@ -26,7 +27,8 @@ module hcm_north_station
   output logic             ind_u_valid,
   output logic [IND_W-1:0] ind_u_data,
   output logic             ind_v_valid,
-  output logic [IND_W-1:0] ind_v_data
+  output logic [IND_W-1:0] ind_v_data,
+  output logic [2:0]       time_epoch
 );
 
   localparam int CREDIT_W = $clog2(CREDITS + 1);
@@ -46,11 +48,13 @@ module hcm_north_station
       ind_u_valid <= 1'b0;
       ind_v_valid <= 1'b0;
       credit_return <= 1'b0;
+      time_epoch <= 3'd0;
     end else begin
       col_valid <= route_valid;
       ind_u_valid <= cast_u_valid;
       ind_v_valid <= cast_v_valid;
       credit_return <= col_ready;
+      time_epoch <= epoch;
     end
   end
 

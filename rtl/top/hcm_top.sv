@@ -60,6 +60,7 @@ module hcm_top
   logic                             drop_u;
   logic                             drop_v;
   logic                             drop_c;
+  logic [2:0]                       epoch;
 
   // CONFIGURATION
   logic                             partitions_cleared;
@@ -77,6 +78,7 @@ module hcm_top
   logic [PARTITIONS-1:0]            col_valid;
   logic [PARTITIONS-1:0][COL_W-1:0] col_data;
   logic [PARTITIONS-1:0]            col_ready;
+  logic [PARTITIONS-1:0][2:0]       time_epoch;
   logic [PARTITIONS-1:0]            ind_u_valid;
   logic [PARTITIONS-1:0][IND_W-1:0] ind_u_data;
   logic [PARTITIONS-1:0]            ind_u_ready;
@@ -199,6 +201,20 @@ module hcm_top
     .drop       (drop_v)
   );
 
+  // TIME BASE
+  hcm_time_base u_time_base (
+    .clk              (clk),
+    .rst_n            (top_rst_n),
+    .open             (induction_ready),
+    .collection_valid (collection_valid),
+    .collection_data  (collection_data),
+    .u_valid          (u_valid),
+    .u_data           (u_data),
+    .v_valid          (v_valid),
+    .v_data           (v_data),
+    .epoch            (epoch)
+  );
+
   // CONFIGURATION
   // A packet waits until every word in flight has left, counting the induction path too.
   assign pipeline_idle = ~(collection_valid & (collection_data[PLANE_HI:PLANE_LO] != PLANE_CFG))
@@ -253,6 +269,7 @@ module hcm_top
       .cast_u_data   (cast_u_data[IND_HI:IND_LO]),
       .cast_v_valid  (cast_v_valid[p]),
       .cast_v_data   (cast_v_data[IND_HI:IND_LO]),
+      .epoch         (epoch),
       .take          (take[p]),
       .credit_next   (credit_next[p]),
       .credits_full  (credits_full[p]),
@@ -262,7 +279,8 @@ module hcm_top
       .ind_u_valid   (ind_u_valid[p]),
       .ind_u_data    (ind_u_data[p]),
       .ind_v_valid   (ind_v_valid[p]),
-      .ind_v_data    (ind_v_data[p])
+      .ind_v_data    (ind_v_data[p]),
+      .time_epoch    (time_epoch[p])
     );
   end
 
@@ -277,6 +295,7 @@ module hcm_top
     .col_valid   (col_valid[0]),
     .col_data    (col_data[0]),
     .col_ready   (col_ready[0]),
+    .time_epoch  (time_epoch[0]),
     .ind_u_valid (ind_u_valid[0]),
     .ind_u_data  (ind_u_data[0]),
     .ind_u_ready (ind_u_ready[0]),
@@ -298,6 +317,7 @@ module hcm_top
     .col_valid   (col_valid[1]),
     .col_data    (col_data[1]),
     .col_ready   (col_ready[1]),
+    .time_epoch  (time_epoch[1]),
     .ind_u_valid (ind_u_valid[1]),
     .ind_u_data  (ind_u_data[1]),
     .ind_u_ready (ind_u_ready[1]),
@@ -319,6 +339,7 @@ module hcm_top
     .col_valid   (col_valid[2]),
     .col_data    (col_data[2]),
     .col_ready   (col_ready[2]),
+    .time_epoch  (time_epoch[2]),
     .ind_u_valid (ind_u_valid[2]),
     .ind_u_data  (ind_u_data[2]),
     .ind_u_ready (ind_u_ready[2]),
@@ -340,6 +361,7 @@ module hcm_top
     .col_valid   (col_valid[3]),
     .col_data    (col_data[3]),
     .col_ready   (col_ready[3]),
+    .time_epoch  (time_epoch[3]),
     .ind_u_valid (ind_u_valid[3]),
     .ind_u_data  (ind_u_data[3]),
     .ind_u_ready (ind_u_ready[3]),

@@ -63,11 +63,14 @@ a routed layout are those of runs ``partition-route-4`` and ``top-route-3``.
        101 one wrap of the 14-bit tick later, or makes a true match
        ambiguous.
      - serious
-     - A scrub on idle port-A cycles rewrites slot group ``(n + 4) mod 8``
-       as invalid. The interface specification states the time-order rule
-       and which induction hits a probe sees.
-     - test=edges across a wrap with a planted stale entry, and test=random
-       (passes; the scrub of each bank is not yet caught by a mutant test)
+     - The top keeps a time base from every hit it accepts on the three
+       streams and sends its epoch to the partitions. Port A of each bank
+       reads its slots in turn on free cycles and writes invalid every entry
+       two to six epochs old. After 7,680 edges without a hit the epoch moves
+       by four. The interface specification states the time-order rule and
+       which induction hits a probe sees.
+     - test=edges across a wrap with a planted stale entry, test=quiet_wrap,
+       test=sparse, test=silence and test=random
    * - The die was too short for its stack. South band, partition and north
        band made 75 + 1,120 + 75 = 1,270 um against a 1,258 um die, before
        any core margin.
@@ -144,16 +147,26 @@ a routed layout are those of runs ``partition-route-4`` and ``top-route-3``.
        leaves the partition input register.
      - make model, and test=config with a U hit at the same edge as a range
        write and as a window write (passes)
-   * - Bench. A partition that receives only induction hits keeps its
-       bucket pair ``n``, so the scrub keeps clearing one group and stale
-       entries in the others outlive a wrap. A collection tick that jumps by
-       more than a bucket pair skips a group.
+   * - Bench. A partition that receives only induction hits, or collection
+       hits less often than one a bucket pair, leaves slot groups
+       unscrubbed, and a pair stored one wrap of the tick earlier matches
+       its collection hit.
      - serious
-     - The time-order rule now requires collection hits in every partition
-       as the time base advances (at most 32 ticks between two), hits within
-       32 ticks of the time base, and at most 32 induction hits per plane
-       and partition in 64 cycles, so the scrub finishes each group.
-     - test=edges and test=random under the new rule (passes)
+     - The scrub ages entries against the top's time base, which follows
+       all three streams, so it no longer depends on the partition's own
+       collection hits. The time-order rule asks for no collection hits.
+     - test=quiet_wrap, test=sparse, and the testbench's time advance
+       without keep-alive collection hits
+   * - Bench. With slot ``{w[5:1], k[3:1]}`` the next-bucket copy of wire
+       ``2m`` in an even bucket lands where wire ``2m + 1`` keeps its own
+       entry, and the other way round, so a neighbouring wire hit later in
+       the same even bucket displaces both entries of the first. Straight
+       tracks over neighbouring wires lost about 22% of their matches.
+     - serious
+     - Bit 7 of the slot is wire bit 5 XOR bucket bit 0. Over the two
+       buckets of a pair only wires ``w`` and ``w ^ 33`` share a location,
+       and the tag tells them apart.
+     - test=neighbours, test=tracks
 
 The readers also checked these points and found them sound. The runs that
 watch them are given where there is one.
@@ -358,3 +371,55 @@ own power (power note, section *North stations*). Each holds a data word
 that the partition reads only beside its valid, as the partition's own
 input register does. They were not given to a second reader. The gating
 checks cover them, and the testbench passes with them.
+
+
+Review of the hash placement and scrub change
+---------------------------------------------
+
+The new slot and the scrub against the top's time base were reviewed in the
+same way, by a reader given only the requirements, the plan and the
+interface specification. Its findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 35 22
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - U and V hits are accepted, then ``trip_ready`` stays low for
+       10,000 cycles. Credits run out, the collection partner is refused
+       and the induction streams close, and 7,680 edges later the time
+       base is unset and every entry ages out. The partner is accepted
+       afterwards and reports no match.
+     - serious
+     - The silence counts only edges at which ``hit_u_ready`` is high, and
+       the time-order rule counts the same edges.
+     - test=stall_long
+   * - One U hit with a tick 100 buckets ahead of the traffic moves the
+       time base there, so every stored entry and every entry written in
+       the next 3 ms is two or more epochs old and ages out.
+     - serious
+     - A step of the time base is limited to ``3 + floor((n - 1) / 64)``
+       buckets, ``n`` edges after the last hit, which the rule never
+       exceeds. The specification states which results such a hit frees.
+     - test=outlier
+   * - After a step of 121 buckets an entry can turn dead at age 5 and stay
+       dead for only 40 buckets, not five epochs.
+     - minor
+     - The figure is now at least 2,433 cycles, still above the 1,536
+       cycles of a scrub pass.
+     - the derivation in the specification
+   * - The plan said that only wires ``w`` and ``w ^ 33`` share a location,
+       but wires of equal bits [5:0] share one within a bucket.
+     - minor
+     - The plan now says both.
+     - test=random
+   * - With the reset ranges every partition takes every induction hit, so
+       one U and one V hit with every collection hit at one per cycle lies
+       outside the rule.
+     - minor
+     - The specification states the induction rate beside the throughput.
+       The sustained workload sends partners with 45% of its hits.
+     - test=workload

@@ -331,7 +331,9 @@ visible after edge ``c + 23``. The latency figure is the number of edges
 from the acceptance edge to the edge after which the result is first
 visible, and must be at most 24. A partition takes one collection hit
 every four cycles with two lanes, so hits spread evenly over the four
-partitions are accepted at one per cycle.
+partitions are accepted at one per cycle. Induction hits come beside them
+within the time-order rule, at most one U and one V hit every two cycles
+for each partition that takes them.
 
 
 Result stream
@@ -402,23 +404,28 @@ Probes do not remove entries. A scrub removes them by their age, measured
 against a time base that the top keeps from all three streams.
 
 The top's time base ``B`` is a bucket number (8 bits) taken from every hit
-that the top accepts and does not drop (U hits, V hits and collection hits,
-but no packet). At each edge, for each such hit in the order collection, U,
-V, ``B`` becomes ``bucket(tick)`` when ``B`` is unset or when
-``(bucket(tick) - B) mod 256 < 128``. ``B`` is unset after reset and after
-7,680 consecutive edges without such a hit. The top sends every partition
-the epoch ``E = B[7:5]`` on ``time_epoch``, or ``(B[7:5] + 4) mod 8`` while
-``B`` is unset. The epoch that a hit accepted at edge ``a`` sets is in every
-partition's epoch register after edge ``a + 3``, two edges before its
-entries are written.
+that the top accepts and does not drop: U hits and V hits, whether or not a
+partition takes them, and collection hits, but no packet. At each edge, for
+each such hit in the order collection, U, V, ``B`` becomes ``bucket(tick)``
+when ``B`` is unset or when ``(bucket(tick) - B) mod 256 < 128``. The step of
+one edge is then limited to ``3 + floor((n - 1) / 64)`` buckets, where ``n``
+is the number of edges since the last earlier edge that accepted such a
+hit, and a longer step moves ``B`` forward by that limit. ``B`` resets to
+bucket 0, unset. It is unset again after 7,680 edges without such a hit,
+counting only edges at which ``hit_u_ready`` is high. The top sends every
+partition the epoch ``E = B[7:5]`` on ``time_epoch``, or
+``(B[7:5] + 4) mod 8`` while ``B`` is unset. The epoch that a hit accepted
+at edge ``a`` sets is in every partition's epoch register after edge
+``a + 3``, two edges before its entries are written.
 
 An entry's age is ``(E - tick[13:11]) mod 8``, and a valid entry of age 2
 to 6 is dead. The scrub of each bank reads its slots in turn (0 to 255, then
 again) on port A, in cycles in which port A has no insert, and never at two
-edges in a row. A dead entry is written invalid in the next cycle in which
-port A has no insert, unless an insert writes its slot first. The scrub
-starts when the clear has ended. A scrub or clear write defines only the
-valid bit, and the other fields of an invalid entry are free.
+edges in a row. A dead entry is written invalid in a later cycle in which
+port A has no insert, unless an insert writes its slot first, and the next
+slot is read after that. The scrub starts when the clear has ended. A scrub
+or clear write defines only the valid bit, and the other fields of an
+invalid entry are free.
 
 The reference model applies the scrub as one rule: an entry no longer fits
 once ``B`` has moved forward by 128 buckets or more in total since the entry
@@ -427,31 +434,37 @@ was written, or has been unset since then.
 Results are exact, and the model predicts them, when the hit finder keeps
 to this rule:
 
-* its time ``T`` rises by at most one tick per cycle and never falls;
+* a time ``T`` of its choice rises by at most one tick per cycle and never
+  falls (it may stand still while ``hit_u_ready`` is low);
 * every hit accepted at edge e has a tick within 32 ticks of ``T(e)``,
   modulo 2^14;
 * each partition receives at most 32 hits of each induction plane in any
   64 cycles;
-* a collection hit is accepted fewer than 7,680 edges after every induction
-  hit that fits it.
+* a collection hit is accepted fewer than 7,680 edges at which
+  ``hit_u_ready`` is high after every induction hit whose tick lies in its
+  window without the wrap.
 
 The last item holds for any window at a tick rate of 2 MHz, which gives
 about 59 cycles a tick. Under this rule ``B`` is never more than 32 ticks
-ahead of ``T`` and moves forward by fewer than 128 buckets at a time. A dead
-entry is at least 33 buckets older than ``B``, so it fits no probe within the
-rule and the scrub never removes an entry that such a probe needs. A bank has
-at least 32 free port-A cycles in any 64, and the scrub spends at most three
-of them on a slot, so it reads every slot within 1,536 cycles. An entry
-stays dead while ``B`` moves through five epochs, at least 10,176 cycles, so
-it is removed long before its tick could fit a probe one wrap later. After
-7,680 edges without a hit the epoch moves by four, every entry is dead, and
-the idle banks are swept within 768 cycles. The time base follows every
-stream, so a partition without collection hits, or with sparse ones, keeps
-no stale entry.
+ahead of ``T``, the step limit never acts, and ``B`` moves forward by fewer
+than 128 buckets at a time. A dead entry is at least 33 buckets older than
+``B``, so it fits no probe within the rule and the scrub never removes an
+entry that such a probe needs. A bank has at least 32 free port-A cycles in
+any 64, and the scrub spends at most three of them on a slot, so it reads
+every slot within 1,536 cycles. An entry that turns dead stays dead while
+``B`` moves through at least 40 buckets, at least 2,433 cycles even after
+the longest step, so it is removed before its tick could fit a probe one
+wrap later. After 7,680 open edges without a hit the epoch moves by four,
+every entry is dead, and the idle banks are swept within 768 cycles. The
+time base follows every stream, so a partition without collection hits, or
+with sparse ones, keeps no stale entry.
 
 Hits outside the rule are accepted and processed, and each collection hit
 still gives one result with its wire and tick, in order, but the status,
-U, V, index and score of their results are free.
+U, V, index and score of their results are free. A hit whose tick lies
+ahead of the rule also moves ``B`` by up to its step limit, and the results
+of later hits are free until ``T`` has caught up with ``B`` or ``B`` has
+been unset.
 
 
 Reset

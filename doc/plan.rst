@@ -177,9 +177,10 @@ this plan left open or settled differently.
   next-bucket copy of a hit in the other bank, written in the same cycle,
   and two candidates of different ``w[0]`` in different banks. Bit 5 of
   the slot is inverted in odd buckets, so that over the two buckets of a
-  pair a location is shared only by wires ``w`` and ``w ^ 33``: a track
-  that crosses neighbouring wires at one time keeps all its entries. The
-  tag holds bit 0, which tells those two wires apart. The full window is
+  pair neighbouring wires never share a location. A location is shared by
+  wires of equal bits [5:0], which the tag tells apart and which displace
+  each other, and across the pair by wires ``w`` and ``w ^ 33``, which the
+  tag bit 0 tells apart. The full window is
   shorter than a bucket, so one probe per candidate sees all hits in the
   window.
 * **Scrub.** Entries age against a time base that the top keeps from
@@ -188,12 +189,15 @@ this plan left open or settled differently.
   ticks, three bits). Port A of each bank reads its slots in turn on free
   cycles and writes invalid each entry that is two to six epochs old. Such
   an entry is over 2,000 ticks old and can fit no probe, and it stays in
-  that range for over 10,000 cycles, while a pass over the bank takes at
+  that range for at least 2,433 cycles, while a pass over the bank takes at
   most 1,536. No entry can therefore match again one wrap of the 14-bit
   tick later, whatever the collection hits of its partition do. A long
   silence on every stream would hide a wrap from the time base, so after
-  7,680 edges without a hit the top moves the epoch by four, which ages
-  every entry out.
+  7,680 open edges without a hit the top moves the epoch by four, which
+  ages every entry out. Edges at which the top holds the streams do not
+  count, so output backpressure never ages an entry out. A step of the time
+  base is limited to what the time-order rule allows since the last hit,
+  so one hit far ahead cannot age out every entry.
 * **Time-order rule.** The specification states the limits on time
   disorder and rate that the hit finder must keep (*Sambava-HCM interface*,
   section "Scrub and the time-order rule"). Within them the reference model

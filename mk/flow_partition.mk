@@ -92,7 +92,8 @@ $(PART_RESULTS)/5_1_grt.odb: $(PART_RESULTS)/4_cts.odb flow/scripts/partition_ro
 $(PART_RESULTS)/5_route.odb: $(PART_RESULTS)/5_1_grt.odb
 	$(call flow-stages,$(PART_ROUTE_CONFIG),$(PART_BUILD),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb flow/scripts/final_corners.tcl $(RCX_CORNER_RULES)
+$(PART_RESULTS)/6_final.odb: $(PART_RESULTS)/5_route.odb flow/scripts/final_corners.tcl flow/scripts/port_delays.tcl \
+  flow/scripts/openrcx_extract.tcl $(RCX_CORNER_RULES)
 	$(call flow-stages,$(PART_ROUTE_CONFIG),$(PART_BUILD),do-finish)
 
 # The final report leaves a SPEF for each corner beside the nominal one.

@@ -8,7 +8,7 @@ TOP_SDC := constraints/hcm_top.func.sdc
 TOP_NETLIST := $(TOP_BUILD)/synth/hcm_top.v
 TOP_ROUTE_SCRIPTS := flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl flow/scripts/top_budgets.tcl \
   flow/scripts/top_port_hold.tcl flow/scripts/top_hold_shares.tcl flow/scripts/top_clock_views.tcl flow/scripts/top_route.tcl \
-  flow/scripts/top_port_delays.tcl flow/scripts/top_final_report.tcl flow/scripts/top_trunk_rule.tcl
+  flow/scripts/top_trunk_rule.tcl
 TOP_FLOW_SCRIPTS := $(filter-out $(TOP_ROUTE_SCRIPTS),$(sort $(wildcard flow/scripts/top_*.tcl))) \
   flow/scripts/partition_tracks.tcl flow/scripts/scan_swap.tcl flow/scripts/corner_rc.tcl tools/top_place_repair.tcl \
   pins/hcm_top_north.csv pins/hcm_top_south.csv pins/hcm_top_west.csv
@@ -91,7 +91,7 @@ $(TOP_RESULTS)/5_1_grt.odb: flow/scripts/antennas.tcl
 # The routed repair and the final report extract each corner with its own
 # rules, and the placement views take the corners' estimates.
 $(TOP_RESULTS)/5_route.odb: $(RCX_CORNER_RULES) flow/scripts/top_trunk_rule.tcl
-$(TOP_FINAL): flow/scripts/final_corners.tcl flow/scripts/top_final_report.tcl flow/scripts/top_port_delays.tcl flow/scripts/openrcx_extract.tcl $(RCX_CORNER_RULES)
+$(TOP_FINAL): flow/scripts/final_corners.tcl flow/scripts/port_delays.tcl flow/scripts/openrcx_extract.tcl $(RCX_CORNER_RULES)
 
 # The global-route repair moves the minimum port delays.
 $(TOP_RESULTS)/5_1_grt.odb: flow/scripts/top_port_hold.tcl
@@ -142,11 +142,11 @@ flat-timing-bad: $(TOP_FINAL)
 	grep -E "SRAM clock pin slew.*MISS|^FLAT TIMING" $(FLAT_REPORTS)/bad/slew_slow.txt
 
 # PORT DELAY READER OF THE FINAL REPORT
-# The top's final report sets every port delay again from the lines that the
-# flow wrote (flow/scripts/top_port_delays.tcl). It must read all three of a
-# well-formed file, and stop with its own message on a line without a
+# The final report of each level sets every port delay again from the lines
+# that the flow wrote (flow/scripts/port_delays.tcl). It must read all three
+# of a well-formed file, and stop with its own message on a line without a
 # reference pin and on a file without any port delay.
-$(TOP_BUILD)/port_delays/%.log: tests/cases/port_delays/%.sdc scripts/port_delays_probe.tcl flow/scripts/top_port_delays.tcl
+$(TOP_BUILD)/port_delays/%.log: tests/cases/port_delays/%.sdc scripts/port_delays_probe.tcl flow/scripts/port_delays.tcl
 	mkdir -p $(@D)
 	PORT_DELAY_SDC=$< timeout 60 openroad -no_init -no_splash -exit scripts/port_delays_probe.tcl > $@.part 2>&1; echo "exit $$?" >> $@.part
 	mv $@.part $@

@@ -48,7 +48,7 @@ step metal-rule-fails make metal-rule-bad
 # KIT DRC RUNNER AND MARKER COUNT ON THE SAME PATCHES
 step kit-drc-fails make drc-kit-bad
 
-# PORT DELAY READER OF THE TOP'S FINAL REPORT ON GOOD AND BAD FILES
+# PORT DELAY READER OF THE FINAL REPORT ON GOOD AND BAD FILES
 step final-report-ports make final-report-ports-bad
 
 # HAND-OFF VERDICT ON AN OPEN ITEM THAT IS NOT A TOOL ROW

@@ -35,6 +35,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # FINAL REPORT
-# Each corner is extracted and timed on its own parasitics, in both modes.
+# Each corner is extracted by OpenRCX and timed on its own parasitics, in both
+# modes, with the port delays set from that corner's reference pin. The views
+# are still made on the router's extraction of each corner, which the report
+# keeps, so that the top reads the same views as before.
 export POST_FINAL_REPORT_TCL = $(HCM_SCRIPTS)/final_corners.tcl
 export SHIFT_SDC = $(HCM_ROOT)/constraints/hcm_partition.shift.sdc
+export ROUTER_CORNER_SPEF = 1

@@ -49,6 +49,7 @@ PARTITION_GDS ?= $(PROJECT_ROOT)/build/hcm_partition/results/6_final.gds
 export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # FINAL REPORT
-# Each corner is extracted and timed on its own parasitics, in both modes.
-export POST_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_final_report.tcl
+# Each corner is extracted by OpenRCX and timed on its own parasitics, in both
+# modes, with the port delays set from that corner's reference pin.
+export POST_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/final_corners.tcl
 export SHIFT_SDC = $(PROJECT_ROOT)/constraints/hcm_top.shift.sdc

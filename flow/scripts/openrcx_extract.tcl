@@ -1,8 +1,9 @@
 # CORNER EXTRACTION BY OPENRCX
-# Run by OpenROAD from the top's final report: reads the final DEF with the
-# LEF files that built it, sets the cut resistances that sign-off sets, and
-# writes one corner's SPEF with that corner's scaled rules. The environment
-# names the files: RCX_LEFS (a list), RCX_DEF, RCX_RULES and RCX_SPEF.
+# Run by OpenROAD from the final report of each level: reads the final DEF
+# with the LEF files that built it, sets the cut resistances that sign-off
+# sets, and writes one corner's SPEF with that corner's scaled rules. The
+# environment names the files: RCX_LEFS (a list), RCX_DEF, RCX_RULES and
+# RCX_SPEF.
 foreach lef $::env(RCX_LEFS) {
   read_lef $lef
 }

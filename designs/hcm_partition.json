@@ -67,7 +67,12 @@
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=quiet_wrap",
+      "+test=sparse",
+      "+test=neighbours",
+      "+test=tracks +seed=1",
+      "+test=silence"
     ]
   },
   "spec": "doc/interface.rst",

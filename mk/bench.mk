@@ -16,9 +16,10 @@ PARTITION_BENCH_FILES := model/hcm_model.sv tb/hcm_tb_clock_reset.sv tb/hcm_part
 
 BENCH_RUNS := test=workload test=burst test=conflict test=backpressure test=config test=edges \
               test=lead test=malformed test=reset test=random,seed=1 test=random,seed=2 test=random,seed=3 \
-              test=toggle test=stall test=random_ready
+              test=toggle test=stall test=random_ready test=quiet_wrap test=sparse test=neighbours \
+              test=tracks,seed=1 test=tracks,seed=2 test=silence
 BENCH_ONE_LANE_RUNS := test=workload test=burst test=lead
-PARTITION_BENCH_RUNS := test=behind test=readback test=credits test=scrub test=bypass
+PARTITION_BENCH_RUNS := test=behind test=readback test=credits test=scrub test=bypass test=silence test=neighbours
 
 BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                          -DFUNCTIONAL --x-initial unique --x-assign unique \

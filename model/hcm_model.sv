@@ -41,6 +41,70 @@ package hcm_model;
     return (value > COUNTER_MAX) ? COUNTER_MAX : value;
   endfunction
 
+  // HASH PLACEMENT
+  function automatic int bank_of(logic [9:0] wire_number, logic [7:0] bucket);
+    return int'(wire_number[0] ^ bucket[0]);
+  endfunction
+
+  function automatic int slot_of(logic [9:0] wire_number, logic [7:0] bucket);
+    return int'({wire_number[5] ^ bucket[0], wire_number[4:1], bucket[3:1]});
+  endfunction
+
+  // TIME BASE
+  localparam int SILENCE_EDGES = 7680;
+  localparam int BASE_EXPIRY = 128;        // buckets of forward movement after which an entry is gone
+
+  localparam int ORDER_C = 0;
+  localparam int ORDER_U = 1;
+  localparam int ORDER_V = 2;
+
+  typedef struct {
+    logic [7:0] bucket;                    // B
+    bit set;
+    int since_hit;                         // edges since the last edge with a hit
+    int quiet;                             // open edges since then
+  } time_base_t;
+
+  function automatic bit base_takes(time_base_t base, logic [13:0] tick);
+    logic [7:0] forward = tick[13:6] - base.bucket;
+    return !base.set || int'(forward) < 128;
+  endfunction
+
+  // One edge of B: the hits in the order collection, U, V, then the step limit of the edge. An edge is open when
+  // hit_u_ready is high at it. Forward returns how far a set B moved.
+  function automatic time_base_t base_edge(time_base_t base, bit open, bit c_valid, logic [13:0] c_tick, bit u_valid,
+                                           logic [13:0] u_tick, bit v_valid, logic [13:0] v_tick, output int forward);
+    time_base_t next = base;
+    int limit = 3 + base.since_hit / 64;
+    logic [7:0] step;
+
+    if (c_valid && base_takes(next, c_tick)) next = '{c_tick[13:6], 1, next.since_hit, next.quiet};
+    if (u_valid && base_takes(next, u_tick)) next = '{u_tick[13:6], 1, next.since_hit, next.quiet};
+    if (v_valid && base_takes(next, v_tick)) next = '{v_tick[13:6], 1, next.since_hit, next.quiet};
+
+    forward = 0;
+    if (base.set) begin
+      step = next.bucket - base.bucket;
+      if (int'(step) > limit) next.bucket = base.bucket + 8'(limit);
+      step = next.bucket - base.bucket;
+      forward = int'(step);
+    end
+
+    if (c_valid || u_valid || v_valid) begin
+      next.since_hit = 0;
+      next.quiet = 0;
+    end else begin
+      if (next.since_hit < 65536) next.since_hit++;
+      if (open) next.quiet++;
+      if (next.quiet >= SILENCE_EDGES) next.set = 0;
+    end
+    return next;
+  endfunction
+
+  function automatic logic [2:0] epoch_of(time_base_t base);
+    return base.set ? base.bucket[7:5] : base.bucket[7:5] + 3'd4;
+  endfunction
+
   function automatic logic [39:0] hit_word(logic [1:0] plane, logic [9:0] wire_number, logic [13:0] tick,
                                            logic [11:0] charge, logic [1:0] reserved = 2'b00);
     return {plane, wire_number, tick, charge, reserved};
@@ -80,6 +144,17 @@ package hcm_model;
     endfunction
   endclass
 
+  // Bank entry with what the scrub rule and the time-order check need
+  typedef struct {
+    logic [31:0] entry;
+    longint moved;                         // forward total of B when written
+    int generation;                        // unsets of B before the write
+    longint accepted;                      // acceptance edge of the hit
+    longint open_mark;                     // open edges up to the acceptance
+    longint true_tick;                     // tick against T without the wrap
+    bit timed;                             // T was known at the acceptance
+  } bank_entry_t;
+
   // A collection hit between its start and its last probe
   class hcm_job;
     int partition;
@@ -96,8 +171,14 @@ package hcm_model;
     logic [9:0] cand_v[8];
     longint probe_edge[8];
     bit probed[8];
-    logic [31:0] entry_u[8];
-    logic [31:0] entry_v[8];
+    bank_entry_t entry_u[8];
+    bank_entry_t entry_v[8];
+    bit live_u[8];
+    bit live_v[8];
+    longint accepted;
+    longint open_mark;
+    longint true_tick;
+    bit timed;
     longint start;
     bit started;
     bit free;
@@ -111,7 +192,17 @@ package hcm_model;
     int bank;
     int slot;
     logic [31:0] entry;
+    longint accepted;
+    longint open_mark;
+    longint true_tick;
+    bit timed;
   } bank_write_t;
+
+  typedef struct {
+    longint at;
+    int order;
+    logic [13:0] tick;
+  } counted_hit_t;
 
   class hcm_ref;
     int lanes;
@@ -137,11 +228,19 @@ package hcm_model;
     // TABLE AND BANKS
     logic [63:0] table_data[PARTITIONS][512];
     bit table_known[PARTITIONS][512];
-    logic [31:0] bank[PARTITIONS][2][2][256];
+    bank_entry_t bank[PARTITIONS][2][2][256];
 
-    // START SCHEDULE AND SCRUB
-    bit ever_started[PARTITIONS];
-    logic [2:0] scrub_pair[PARTITIONS];
+    // TIME BASE OF THE TOP
+    time_base_t base;
+    longint base_moved;                    // forward steps of B, summed
+    int base_generation;                   // every unset of B adds one
+    bit edge_open;                         // hit_u_ready at the edges being stepped
+    longint open_edges;                    // open edges so far
+    counted_hit_t counted[$];
+    bit allow_late_fits;                   // a test breaks the 7,680-edge rule on purpose
+    int late_fits;
+
+    // START SCHEDULE
     longint last_start[PARTITIONS];
     int last_gap[PARTITIONS];
     bit have_start[PARTITIONS];
@@ -158,15 +257,17 @@ package hcm_model;
 
     // TIME-ORDER RULE
     longint induction_edges[PARTITIONS][2][$];
-    logic [13:0] last_tick[PARTITIONS];
-    bit have_tick[PARTITIONS];
-    longint time_base;                         // hit finder's T, never wraps
+    longint time_base;                     // hit finder's T, never wraps
     bit time_known;
-    longint last_time[PARTITIONS];             // T at the last collection hit
 
     function new(int lanes);
       this.lanes = lanes;
       this.violations = 0;
+      this.allow_late_fits = 0;
+      this.late_fits = 0;
+      this.base_generation = 0;
+      this.open_edges = 0;
+      this.edge_open = 0;
       this.seq = 0;
       this.now = -1;
       foreach (table_known[p, a]) begin
@@ -192,16 +293,16 @@ package hcm_model;
         replay_count[p] = 0;
         replay_count_free[p] = 0;
         partition_errors[p] = 0;
-        ever_started[p] = 0;
-        scrub_pair[p] = 3'd0;
         have_start[p] = 0;
         last_start[p] = 0;
         last_gap[p] = 0;
-        have_tick[p] = 0;
-        last_time[p] = 0;
         results[p].delete();
       end
-      foreach (bank[p, plane, b, s]) bank[p][plane][b][s] = '0;
+      foreach (bank[p, plane, b, s]) bank[p][plane][b][s] = '{'0, 0, 0, 0, 0, 0, 0};
+      base = '{8'd0, 0, 0, 0};
+      base_moved = 0;
+      base_generation++;
+      counted.delete();
       time_known = 0;
       drop_count = 0;
       top_errors = 0;
@@ -250,10 +351,25 @@ package hcm_model;
       time_known = 1;
     endfunction
 
+    // hit_u_ready at the next edge to be stepped
+    function void set_open(bit open);
+      edge_open = open;
+    endfunction
+
     function void check_tick(string what, logic [13:0] tick);
       logic [13:0] distance = tick - 14'(time_base);
       if (time_known && int'(distance) > 32 && int'(distance) < 16384 - 32)
         violation($sformatf("%s tick %0d is over 32 ticks from T = %0d", what, tick, 14'(time_base)));
+    endfunction
+
+    function longint true_tick(logic [13:0] tick);
+      logic [13:0] distance = tick - 14'(time_base);
+      return time_base + (distance[13] ? longint'(distance) - 16384 : longint'(distance));
+    endfunction
+
+    // A hit that the top takes and does not drop; the bench calls it for hits sent to other partitions
+    function void count_hit(longint at, int order, logic [13:0] tick);
+      counted.push_back('{at, order, tick});
     endfunction
 
     // INDUCTION HITS
@@ -264,12 +380,14 @@ package hcm_model;
       logic [7:0] bucket = tick[13:6];
       logic [7:0] next_bucket = bucket + 8'd1;
       logic [31:0] entry = {1'b1, wire_number[9:6], wire_number[0], tick, charge};
+      longint unwrapped = true_tick(tick);
 
       if (word[39:38] != 2'(plane)) begin
         count_drop();
         return;
       end
       check_tick((plane == 0) ? "U hit" : "V hit", tick);
+      count_hit(at, (plane == 0) ? ORDER_U : ORDER_V, tick);
 
       for (int p = 0; p < PARTITIONS; p++) begin
         if (!in_range(plane, p, wire_number)) continue;
@@ -280,9 +398,11 @@ package hcm_model;
         if (induction_edges[p][plane].size() > 32)
           violation($sformatf("partition %0d took over 32 hits of plane %0d in 64 cycles", p, plane));
 
-        writes.push_back('{at + 5, p, plane, wire_number[0] ^ bucket[0], {wire_number[5:1], bucket[3:1]}, entry});
+        writes.push_back('{at + 5, p, plane, bank_of(wire_number, bucket), slot_of(wire_number, bucket), entry, at, 0,
+                           unwrapped, time_known});
         if (int'(tick[5:0]) + int'(window_lo[p]) + int'(window_hi[p]) >= 64)
-          writes.push_back('{at + 5, p, plane, wire_number[0] ^ next_bucket[0], {wire_number[5:1], next_bucket[3:1]}, entry});
+          writes.push_back('{at + 5, p, plane, bank_of(wire_number, next_bucket), slot_of(wire_number, next_bucket), entry,
+                             at, 0, unwrapped, time_known});
       end
     endfunction
 
@@ -313,7 +433,6 @@ package hcm_model;
       int local_wire = int'(word[34:28]);
       int replays = 0;
       bit all_valid = 1;
-      logic [13:0] delta;
 
       job.partition = p;
       job.wire_number = word[37:28];
@@ -325,17 +444,12 @@ package hcm_model;
       job.window_hi = window_hi[p];
       job.threshold = threshold[p];
       job.free = 0;
+      job.accepted = at;
+      job.true_tick = true_tick(job.tick);
+      job.timed = time_known;
 
       check_tick("collection hit", job.tick);
-      if (have_tick[p]) begin
-        delta = job.tick - last_tick[p];
-        if (delta[13]) violation($sformatf("collection tick of partition %0d fell from %0d to %0d", p, last_tick[p], job.tick));
-        if (time_known && time_base - last_time[p] > 32)
-          violation($sformatf("T rose by %0d ticks between two collection hits of partition %0d", time_base - last_time[p], p));
-      end
-      last_tick[p] = job.tick;
-      last_time[p] = time_base;
-      have_tick[p] = 1;
+      count_hit(at, ORDER_C, job.tick);
 
       for (int j = 0; j < 4; j++) begin
         logic [63:0] table_word = table_data[p][4 * local_wire + j];
@@ -528,11 +642,9 @@ package hcm_model;
     endfunction
 
     // BANK TIMELINE
-    function void scrub(int p, logic [2:0] group);
-      for (int plane = 0; plane < 2; plane++)
-        for (int b = 0; b < 2; b++)
-          for (int x = 0; x < 32; x++)
-            bank[p][plane][b][{x[4:0], group}] = '0;
+    // The scrub as one rule: gone once B has moved 128 buckets forward or been unset since the write
+    function bit live(bank_entry_t item);
+      return item.generation == base_generation && base_moved - item.moved < BASE_EXPIRY;
     endfunction
 
     function bit fits(logic [31:0] entry, logic [9:0] wire_number, logic [13:0] tick, logic [5:0] low, logic [5:0] high);
@@ -540,13 +652,31 @@ package hcm_model;
       return entry[31] && entry[30:26] == {wire_number[9:6], wire_number[0]} && int'(distance) <= int'(low) + int'(high);
     endfunction
 
+    // Fit against the ticks without the wrap, for the time-order rule
+    function bit fits_in_time(bank_entry_t item, logic [9:0] wire_number, hcm_job job);
+      longint distance = job.true_tick + longint'(job.window_hi) - item.true_tick;
+      return item.entry[31] && item.entry[30:26] == {wire_number[9:6], wire_number[0]} && item.timed && job.timed &&
+             distance >= 0 && distance <= longint'(job.window_lo) + longint'(job.window_hi);
+    endfunction
+
+    function void check_late_fit(hcm_job job, bank_entry_t item, logic [9:0] wire_number);
+      if (!fits_in_time(item, wire_number, job) || job.open_mark - item.open_mark < SILENCE_EDGES) return;
+      if (allow_late_fits) late_fits++;
+      else violation($sformatf("collection hit on wire %0d accepted %0d open edges after an induction hit that fits it",
+                               job.wire_number, job.open_mark - item.open_mark));
+    endfunction
+
     function void probe(hcm_job job, int i);
       logic [13:0] probe_tick = job.tick + 14'(job.window_hi);
       logic [7:0] bucket = probe_tick[13:6];
       logic [9:0] u_wire = job.cand_u[i];
       logic [9:0] v_wire = job.cand_v[i];
-      job.entry_u[i] = bank[job.partition][0][u_wire[0] ^ bucket[0]][{u_wire[5:1], bucket[3:1]}];
-      job.entry_v[i] = bank[job.partition][1][v_wire[0] ^ bucket[0]][{v_wire[5:1], bucket[3:1]}];
+      job.entry_u[i] = bank[job.partition][0][bank_of(u_wire, bucket)][slot_of(u_wire, bucket)];
+      job.entry_v[i] = bank[job.partition][1][bank_of(v_wire, bucket)][slot_of(v_wire, bucket)];
+      job.live_u[i] = live(job.entry_u[i]);
+      job.live_v[i] = live(job.entry_v[i]);
+      check_late_fit(job, job.entry_u[i], u_wire);
+      check_late_fit(job, job.entry_v[i], v_wire);
       job.probed[i] = 1;
     endfunction
 
@@ -561,11 +691,11 @@ package hcm_model;
 
       for (int i = 0; i < 8; i++) begin
         matched[i] = job.cand_valid[i] &&
-                     fits(job.entry_u[i], job.cand_u[i], job.tick, job.window_lo, job.window_hi) &&
-                     fits(job.entry_v[i], job.cand_v[i], job.tick, job.window_lo, job.window_hi);
+                     job.live_u[i] && fits(job.entry_u[i].entry, job.cand_u[i], job.tick, job.window_lo, job.window_hi) &&
+                     job.live_v[i] && fits(job.entry_v[i].entry, job.cand_v[i], job.tick, job.window_lo, job.window_hi);
         if (matched[i]) begin
-          int du = int'(job.gain_u) * int'(job.entry_u[i][11:0]) - 64 * int'(job.charge);
-          int dv = int'(job.gain_v) * int'(job.entry_v[i][11:0]) - 64 * int'(job.charge);
+          int du = int'(job.gain_u) * int'(job.entry_u[i].entry[11:0]) - 64 * int'(job.charge);
+          int dv = int'(job.gain_v) * int'(job.entry_v[i].entry[11:0]) - 64 * int'(job.charge);
           if (du < 0) du = -du;
           if (dv < 0) dv = -dv;
           score[i] = (du + dv) >> 6;
@@ -588,25 +718,44 @@ package hcm_model;
       item.ready = 1;
     endfunction
 
-    // Apply everything that happens at one edge: scrubs at starts, inserts, then probes
+    function void move_base(longint at);
+      bit valid[3] = '{0, 0, 0};
+      logic [13:0] tick[3];
+      int forward;
+      time_base_t next;
+
+      foreach (counted[k]) begin
+        if (counted[k].at > at) continue;
+        if (valid[counted[k].order]) violation($sformatf("two hits of one stream counted at edge %0d", at));
+        valid[counted[k].order] = 1;
+        tick[counted[k].order] = counted[k].tick;
+      end
+      counted = counted.find(item) with (item.at > at);
+
+      next = base_edge(base, edge_open, valid[ORDER_C], tick[ORDER_C], valid[ORDER_U], tick[ORDER_U], valid[ORDER_V],
+                       tick[ORDER_V], forward);
+      if (base.set && !next.set) base_generation++;
+      base_moved += forward;
+      base = next;
+
+      // Open edges up to each acceptance of this edge, for the 7,680-edge rule
+      if (edge_open) open_edges++;
+      foreach (writes[k]) if (writes[k].accepted == at) writes[k].open_mark = open_edges;
+      foreach (jobs[k]) if (jobs[k].accepted == at) jobs[k].open_mark = open_edges;
+    endfunction
+
+    // Apply everything that happens at one edge: the time base, inserts, then probes
     function void step(longint at);
       hcm_job job;
       int i;
 
-      foreach (jobs[k]) begin
-        job = jobs[k];
-        if (!job.started && job.start == at) begin
-          logic [2:0] pair = job.tick[9:7];
-          if (!ever_started[job.partition] || pair != scrub_pair[job.partition]) scrub(job.partition, pair + 3'd4);
-          ever_started[job.partition] = 1;
-          scrub_pair[job.partition] = pair;
-          job.started = 1;
-        end
-      end
+      move_base(at);
+      foreach (jobs[k]) if (!jobs[k].started && jobs[k].start == at) jobs[k].started = 1;
 
       while (writes.size() > 0 && writes[0].at <= at) begin
         bank_write_t w = writes.pop_front();
-        bank[w.partition][w.plane][w.bank][w.slot] = w.entry;
+        bank[w.partition][w.plane][w.bank][w.slot] = '{w.entry, base_moved, base_generation, w.accepted, w.open_mark,
+                                                       w.true_tick, w.timed};
       end
 
       i = 0;

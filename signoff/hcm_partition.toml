@@ -52,7 +52,8 @@ load_ff = 15
 [[extra_bench]]
 top = "hcm_partition_tb"
 files = ["model/hcm_model.sv", "tb/hcm_tb_clock_reset.sv", "tb/hcm_partition_tb.sv"]
-plusargs = ["+test=behind", "+test=readback", "+test=credits", "+test=scrub", "+test=bypass"]
+plusargs = ["+test=behind", "+test=readback", "+test=credits", "+test=scrub", "+test=bypass", "+test=silence",
+            "+test=neighbours"]
 
 # DECKS
 # Over 10,000 cells the extra rules are left out at a release as well; run 3

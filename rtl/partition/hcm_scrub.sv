@@ -16,9 +16,12 @@ module hcm_scrub (
   logic            clearing;
   logic [7:0]      clear_slot;
 
+  logic [2:0]      last_epoch;
+  logic            epoch_moved;
   logic [3:0]      reading;         // a slot was read at the previous edge
   logic [3:0]      kill_pending;
   logic [3:0][7:0] position;
+  logic [3:0][8:0] remaining;       // slots left in the pass
 
   // CLEAR
   assign clear_done = clearing && (clear_slot == 8'd255);
@@ -38,11 +41,24 @@ module hcm_scrub (
   end
 
   // SCRUB
+  // An entry turns dead only when the epoch moves, so each move starts one
+  // pass over every slot, and the banks are not read between passes.
+  assign epoch_moved = epoch != last_epoch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_epoch <= 3'd0;
+    end else begin
+      last_epoch <= epoch;
+    end
+  end
+
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic       free;
     logic [2:0] age;
     logic       dead;
     logic       overwritten;
+    logic       done;
 
     assign free = cleared && !insert_busy[bank];
     assign age = epoch - read_fields[bank][2:0];
@@ -52,7 +68,8 @@ module hcm_scrub (
     // the kill of that entry is dropped.
     assign overwritten = insert_busy[bank] && (insert_slot[bank] == position[bank]);
 
-    assign read_enable[bank] = free && !reading[bank] && !kill_pending[bank];
+    assign done = reading[bank] ? !(dead && !overwritten) : (kill_pending[bank] && (overwritten || free));
+    assign read_enable[bank] = free && !reading[bank] && !kill_pending[bank] && (remaining[bank] != 9'd0);
     assign write_enable[bank] = clearing || (free && kill_pending[bank]);
     assign slot[bank] = clearing ? clear_slot : position[bank];
 
@@ -61,17 +78,17 @@ module hcm_scrub (
         reading[bank] <= 1'b0;
         kill_pending[bank] <= 1'b0;
         position[bank] <= 8'd0;
+        remaining[bank] <= 9'd0;
       end else begin
         reading[bank] <= read_enable[bank];
-        if (reading[bank]) begin
-          if (dead && !overwritten) begin
-            kill_pending[bank] <= 1'b1;
-          end else begin
-            position[bank] <= position[bank] + 8'd1;
-          end
-        end else if (kill_pending[bank] && (overwritten || free)) begin
-          kill_pending[bank] <= 1'b0;
+        kill_pending[bank] <= reading[bank] ? (dead && !overwritten) : (kill_pending[bank] && !done);
+        if (done) begin
           position[bank] <= position[bank] + 8'd1;
+        end
+        if (epoch_moved) begin
+          remaining[bank] <= 9'd256;
+        end else if (done) begin
+          remaining[bank] <= remaining[bank] - 9'd1;
         end
       end
     end

@@ -53,7 +53,7 @@ ideal clocks and the derates in.
 Ports                                       Dir   Outside  Inside  Inside used   Why
 ==========================================  ====  =======  ======  ============  ===========================================
 ``col_valid``, ``col_data``                 in    2.5      5.76    0.35          registered at the partition input register
-``time_epoch``                              in    2.5      5.76    0.31          registered at the partition epoch register
+``time_epoch``                              in    2.5      5.76    0.52          registered at the partition epoch register
 ``ind_u_valid``, ``ind_u_data``             in    2.5      5.76    0.42          registered in the U insert unit
 ``ind_v_valid``, ``ind_v_data``             in    2.5      5.76    0.72          registered in the V insert unit
 ``rst_n``                                   in    2.5      5.76    0.31          from the top's reset stage for the

@@ -396,7 +396,8 @@ interface specification. Its findings follow.
      - serious
      - The silence counts only edges at which ``hit_u_ready`` is high, and
        the time-order rule counts the same edges.
-     - test=stall_long
+     - test=silence, a pair held behind 8,551 edges of ``trip_ready``
+       low
    * - One U hit with a tick 100 buckets ahead of the traffic moves the
        time base there, so every stored entry and every entry written in
        the next 3 ms is two or more epochs old and ages out.

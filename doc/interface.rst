@@ -419,11 +419,15 @@ at edge ``a`` sets is in every partition's epoch register after edge
 ``a + 3``, two edges before its entries are written.
 
 An entry's age is ``(E - tick[13:11]) mod 8``, and a valid entry of age 2
-to 6 is dead. The scrub of each bank reads its slots in turn (0 to 255, then
-again) on port A, in cycles in which port A has no insert, and never at two
-edges in a row. A dead entry is written invalid in a later cycle in which
-port A has no insert, unless an insert writes its slot first, and the next
-slot is read after that. The scrub starts when the clear has ended. A scrub
+to 6 is dead. Every change of the partition's epoch register starts a scrub
+pass of 256 slots in each bank, which goes on from the slot where the last
+pass stopped (0 to 255, then again). A pass reads its slots in turn on
+port A, in cycles in which port A has no insert and the clear has ended,
+and never at two edges in a row. A dead entry is written invalid in a later
+cycle in which port A has no insert, unless an insert writes its slot
+first, and the next slot is read after that. A change during a pass makes
+the pass 256 slots long again from there. Between passes the banks are not
+read on port A. A scrub
 or clear write defines only the valid bit, and the other fields of an
 invalid entry are free.
 
@@ -450,10 +454,11 @@ ahead of ``T``, the step limit never acts, and ``B`` moves forward by fewer
 than 128 buckets at a time. A dead entry is at least 33 buckets older than
 ``B``, so it fits no probe within the rule and the scrub never removes an
 entry that such a probe needs. A bank has at least 32 free port-A cycles in
-any 64, and the scrub spends at most three of them on a slot, so it reads
-every slot within 1,536 cycles. An entry that turns dead stays dead while
-``B`` moves through at least 40 buckets, at least 2,433 cycles even after
-the longest step, so it is removed before its tick could fit a probe one
+any 64, and the scrub spends at most three of them on a slot, so a pass
+reads every slot within 1,536 cycles. An entry turns dead only when the
+epoch changes, and it stays dead while ``B`` moves through at least 40
+buckets, at least 2,433 cycles even after the longest step, so the pass
+that the change starts removes it before its tick could fit a probe one
 wrap later. After 7,680 open edges without a hit the epoch moves by four,
 every entry is dead, and the idle banks are swept within 768 cycles. The
 time base follows every stream, so a partition without collection hits, or

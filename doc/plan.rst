@@ -186,8 +186,10 @@ this plan left open or settled differently.
 * **Scrub.** Entries age against a time base that the top keeps from
   every hit it accepts on all three streams, since only the top sees them
   all. The top sends each partition the epoch of that time base (2,048
-  ticks, three bits). Port A of each bank reads its slots in turn on free
-  cycles and writes invalid each entry that is two to six epochs old. Such
+  ticks, three bits). Each change of the epoch starts a pass in which
+  port A of each bank reads its slots in turn on free cycles and writes
+  invalid each entry that is two to six epochs old. An entry turns dead
+  only when the epoch changes, so the banks are not read between passes. Such
   an entry is over 2,000 ticks old and can fit no probe, and it stays in
   that range for at least 2,433 cycles, while a pass over the bank takes at
   most 1,536. No entry can therefore match again one wrap of the 14-bit

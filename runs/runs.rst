@@ -388,4 +388,3 @@ release runs on the same build, started beside it: SIGNOFF PASS at the
 partition, and SIGNOFF FAIL at the top on drc's ``run`` alone, with 30
 checks passed. ``handoff-3`` is ``make handoff`` in the same checkout after
 ``make signoff``.
-\n

@@ -4,11 +4,12 @@
 # top only to the register that captures each pin, which may be clocked
 # ahead of that mean: with the partition's clock gates, inputs of partition 3
 # reached their pins up to 0.012 ns before it in flat timing. A pin whose
-# required time lies below the partition's arrival less 0.04 ns therefore
-# gets a minimum delay bound that puts it there. The arrival takes the view's
-# insertion, which reads above the mean of the partition's registers, and at
-# the partition's arrival itself the bounds took 381 hold buffers where 151
-# were enough for a share of 0.042 ns in flat timing. A bound replaces the
+# required time lies below the partition's arrival plus 0.02 ns therefore
+# gets a minimum delay bound that puts it there. The arrival takes the
+# view's latest register insertion, which read 0.10 ns above the mean of the
+# partition's registers in release 1.2 but only 0.015 to 0.025 ns above it
+# once the scrub logic came in, where a bound 0.04 ns below the arrival left
+# shares down to -0.043 ns in flat timing. A bound replaces the
 # hold check of its paths, so a pin whose own arc asks for more keeps it.
 # The bounds are set on the extracted routes, because the earlier stages
 # price the trunk too heavily for an absolute bound. rst_n is left out: it
@@ -18,7 +19,7 @@ if {[info commands partition_arrival] eq ""} {
   source $::env(TOP_SCRIPTS)/top_clock_views.tcl
 }
 
-set share_offset -0.04
+set share_offset 0.02
 set share_count 0
 for {set i 0} {$i < 4} {incr i} {
   set target [expr {[partition_arrival $i fast] + $share_offset}]

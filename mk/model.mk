@@ -1,6 +1,6 @@
 MODEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 MODEL_DIR := $(MODEL_ROOT)/build/model
-MODEL_THREADS := 2
+MODEL_THREADS := 4
 MODEL_SECONDS := 300
 
 # The message model stops with no rule enabled once its offers are used up,

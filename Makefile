@@ -30,7 +30,7 @@ help:
 	@echo "make bench              every testbench run on the RTL"
 	@echo "make bench-one-lane     latency runs on a one-lane build"
 	@echo "make model              protocol model checks (outside CI)"
-	@echo "make proof-bank-bypass  proof that a bank read never meets an idle write slot"
+	@echo "make proof-bank-bypass  proof of the bank bypass, its wrong property and its covers"
 	@echo "make place-partition    partition through global placement"
 	@echo "make place-top          top through global placement"
 	@echo "make signoff            every level to GDS, sign-off and own checks (outside CI)"

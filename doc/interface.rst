@@ -423,9 +423,10 @@ to 6 is dead. Every change of the partition's epoch register starts a scrub
 pass of 256 slots in each bank, which goes on from the slot where the last
 pass stopped (0 to 255, then again). A pass reads its slots in turn on
 port A, in cycles in which port A has no insert and the clear has ended,
-and never at two edges in a row. A dead entry is written invalid in a later
-cycle in which port A has no insert, unless an insert writes its slot
-first, and the next slot is read after that. A change during a pass makes
+and never at two edges in a row. The entry read at one edge is judged at
+the next, and a dead one is written invalid in the first cycle after that
+in which port A has no insert, unless an insert writes its slot first. The
+next slot is read after that. A change during a pass makes
 the pass 256 slots long again from there. Between passes the banks are not
 read on port A. A scrub
 or clear write defines only the valid bit, and the other fields of an
@@ -438,8 +439,8 @@ was written, or has been unset since then.
 Results are exact, and the model predicts them, when the hit finder keeps
 to this rule:
 
-* a time ``T`` of its choice rises by at most one tick per cycle and never
-  falls (it may stand still while ``hit_u_ready`` is low);
+* a time ``T`` of its choice rises by at most one tick per cycle, never
+  falls, and stands still while ``hit_u_ready`` is low;
 * every hit accepted at edge e has a tick within 32 ticks of ``T(e)``,
   modulo 2^14;
 * each partition receives at most 32 hits of each induction plane in any

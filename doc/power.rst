@@ -223,16 +223,10 @@ design, so these files stay out of the bench's file list in
 ``designs/*.json``, and sign-off's bench and mutant runs do not include
 them.
 
-The proof that a bank read never meets an idle write slot (``make
-proof-bank-bypass``) cut every register behind a clock gate, which the
-single-clock proof would clock on every cycle. The read and write slots now
-come from held registers, so cutting them breaks the proof at the first
-cycle after the clear. With the gates modelled on both clock edges
-(``multiclock on``) the whole partition had not ended after 20 minutes, and
-with the logic after the bank read data stage cut as well, abc pdr found a
-counterexample at the first cycle after the clear (step 515 of half
-cycles). Its trace has not been read, so it is not known whether the cut
-points or the gated design give it. It concerns only whether mutant
-survivor 107 (the bypass compare's write enable, earlier number 108) can be
-seen at the outputs, since the design's compare keeps the write enable. The
-proof is open and out of CI, and the survivor stays listed.
+The bank bypass proof (``make proof-bank-bypass``) models the gates on both
+clock edges and the top's credits, so no collection word reaches the
+partition during the clear. It proves that a probe gets the written entry
+when port A writes its slot at the same edge and the macro's data
+otherwise, fails its wrong property, reaches its eight covers, and runs in
+CI (13 s). The counterexample of the earlier harness, a hit during the
+clear, came from collection words sent without credits.

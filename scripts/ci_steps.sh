@@ -36,6 +36,9 @@ step top-bench make bench
 step gating-checks make gating-checks
 step gating-checks-fails make gating-checks-bad
 
+# BANK BYPASS PROOF, WITH A WRONG PROPERTY THAT MUST FAIL AND COVERS THAT MUST BE REACHED
+step bank-bypass-proof make proof-bank-bypass
+
 # ANTENNA MARKER COUNT ON A REPORT WITH ONE MARKER
 step antenna-count-fails make antenna-top-bad
 

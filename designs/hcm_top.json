@@ -71,7 +71,8 @@
       "+test=sparse",
       "+test=neighbours",
       "+test=tracks +seed=1",
-      "+test=silence"
+      "+test=silence",
+      "+test=outlier"
     ]
   },
   "spec": "doc/interface.rst",

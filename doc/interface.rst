@@ -410,7 +410,8 @@ each such hit in the order collection, U, V, ``B`` becomes ``bucket(tick)``
 when ``B`` is unset or when ``(bucket(tick) - B) mod 256 < 128``. The step of
 one edge is then limited to ``3 + floor((n - 1) / 64)`` buckets, where ``n``
 is the number of edges since the last earlier edge that accepted such a
-hit, and a longer step moves ``B`` forward by that limit. ``B`` resets to
+hit (counted up to 8,191), and a longer step moves ``B`` forward by that
+limit. ``B`` resets to
 bucket 0, unset. It is unset again after 7,680 edges without such a hit,
 counting only edges at which ``hit_u_ready`` is high. The top sends every
 partition the epoch ``E = B[7:5]`` on ``time_epoch``, or
@@ -468,9 +469,11 @@ with sparse ones, keeps no stale entry.
 Hits outside the rule are accepted and processed, and each collection hit
 still gives one result with its wire and tick, in order, but the status,
 U, V, index and score of their results are free. A hit whose tick lies
-ahead of the rule also moves ``B`` by up to its step limit, and the results
-of later hits are free until ``T`` has caught up with ``B`` or ``B`` has
-been unset.
+ahead of the rule is stored like any other and moves ``B`` forward by at
+most its step limit. While ``B`` stays fewer than 29 buckets ahead of ``T``,
+the results of later hits within the rule stay exact, and one such hit
+after a gap of at most 1,600 edges keeps it there. Otherwise they are free
+until ``T`` has caught up with ``B`` or ``B`` has been unset.
 
 
 Reset

@@ -162,7 +162,7 @@ foreach inst [concat [list $table] [dict values $banks]] {
 }
 
 # PINS
-set north_groups {clk rst_n scan_en scan_mode scan_in* scan_out* col_* ind_*}
+set north_groups {clk rst_n scan_en scan_mode scan_in* scan_out* col_* time_epoch* ind_*}
 set misplaced {}
 set signal_pins 0
 foreach bterm [$block getBTerms] {

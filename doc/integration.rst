@@ -149,10 +149,10 @@ Pin                  Dir        Position from south, um
 ``clk``              in         1,171.38
 ===================  =========  ===========================
 
-The partition's 195 pins sit in the centre gaps of its north edge (129 pins,
-x = 727.68 to 789.12 um) and south edge (66 pins, 743.04 to 774.24 um),
+The partition's 198 pins sit in the centre gaps of its north edge (132 pins,
+x = 727.20 to 790.08 um) and south edge (66 pins, 743.04 to 774.24 um),
 alternating between Metal2 and Metal4 on a 0.48 um pitch (run
-``partition-route-6``).
+``partition-route-9``).
 
 
 External delays

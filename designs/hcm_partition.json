@@ -67,12 +67,7 @@
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=quiet_wrap",
-      "+test=sparse",
-      "+test=neighbours",
-      "+test=tracks +seed=1",
-      "+test=silence"
+      "+test=hash_banks +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

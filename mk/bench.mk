@@ -17,7 +17,8 @@ PARTITION_BENCH_FILES := model/hcm_model.sv tb/hcm_tb_clock_reset.sv tb/hcm_part
 BENCH_RUNS := test=workload test=burst test=conflict test=backpressure test=config test=edges \
               test=lead test=malformed test=reset test=random,seed=1 test=random,seed=2 test=random,seed=3 \
               test=toggle test=stall test=random_ready test=quiet_wrap test=sparse test=neighbours \
-              test=tracks,seed=1 test=tracks,seed=2 test=silence test=outlier
+              test=tracks,seed=1 test=tracks,seed=2 test=silence test=outlier \
+              test=hash_banks,seed=3
 BENCH_ONE_LANE_RUNS := test=workload test=burst test=lead
 PARTITION_BENCH_RUNS := test=behind test=readback test=credits test=scrub test=bypass test=silence test=neighbours
 

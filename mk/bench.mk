@@ -22,9 +22,11 @@ BENCH_RUNS := test=workload test=burst test=conflict test=backpressure test=conf
 BENCH_ONE_LANE_RUNS := test=workload test=burst test=lead
 PARTITION_BENCH_RUNS := test=behind test=readback test=credits test=scrub test=bypass test=silence test=neighbours
 
+# The testbench builds in 1.3 minutes without optimization and in 9 with -O1,
+# while each run takes a few seconds either way.
 BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                          -DFUNCTIONAL --x-initial unique --x-assign unique \
-                         -j $(BENCH_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+                         -j $(BENCH_THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0"
 
 # Arguments: folder, extra flags, top module, bench files
 define bench_build

@@ -405,8 +405,8 @@ module hcm_insert_gating_check (
     end
     insert_spill_copy <= ({2'b00, input_tick[5:0]} + {1'b0, window_span}) >= 8'd64;
     own_bank_copy <= input_wire[0] ^ bucket[0];
-    own_slot_copy <= {input_wire[5:1], bucket[3:1]};
-    next_slot_copy <= {input_wire[5:1], next_pair};
+    own_slot_copy <= {input_wire[5] ^ bucket[0], input_wire[4:1], bucket[3:1]};
+    next_slot_copy <= {input_wire[5] ^ ~bucket[0], input_wire[4:1], next_pair};
     write_fields_copy <= {input_wire[9:6], input_wire[0], input_tick, input_charge};
   end
 

@@ -378,7 +378,10 @@ Review of the hash placement and scrub change
 
 The new slot and the scrub against the top's time base were reviewed in the
 same way, by a reader given only the requirements, the plan and the
-interface specification. Its findings follow.
+interface specification. Its findings follow. The runs named in this section
+and in the two rows of the first table on the neighbouring wires and quiet
+partitions pass at commit ``9b8312d`` (``make bench``, and in sign-off's
+bench as parts of ``test=hash_banks``).
 
 .. list-table::
    :header-rows: 1

@@ -195,3 +195,17 @@ of the gates moved the numbers and the draw at the partition.
   Sign-off's design check refuses a bench that binds into the design, so
   this check runs in ``make gating-checks`` (CI and ``make signoff``) and
   the survivor stays in sign-off's list.
+
+After the hash bank repairs
+---------------------------
+
+The draws of ``partition-record-2`` and ``top-figures-7`` (record *Hash bank
+repairs*) leave at the partition survivor 30, the decode ``go`` without its
+idle test that ``make gating-checks-bad`` shows the access check catching,
+and 106, and at the top 24 and 91 as before and 3, 27 and 94. The bank
+bypass compare without its write enable (107 before) now fails ``make
+proof-bank-bypass``, whose harness holds the collection words to the
+credits. The five new survivors are in the scrub's pacing and change only
+how often port A is read: 106 reads a slot again after an insert overwrote
+its dead entry, 3 drops a waiting kill and reads the slot again, 27 never
+ends a pass and 94 runs passes while the epoch stands. None was caught.

@@ -111,6 +111,19 @@ clean-signoff-11     481de84  make signoff, OPEN  +0.637   0        +0.077      
 partition-release-7  481de84  --release, PASS     +1.941   0        +0.095          0         0    241,999
 top-release-10       481de84  --release, FAIL     +0.637   0        +0.077          --        --   --
 handoff-3            481de84  make handoff        +0.637   0        +0.077          --        --   --
+partition-route-8    6a244ed  GDS, sign-off FAIL  +1.288   0        +0.082          0         0    249,160
+top-route-38         trial    GDS, flat FAIL      +0.099   0        +0.087          0         0    --
+top-route-39         trial    GDS, flat timing    +0.464   0        +0.048          0         0    --
+top-route-40         6a244ed  GDS, flat timing    +0.578   0        +0.054          0         0    --
+drc-windows-4        6a244ed  stopped             --       --       --              --        --   --
+partition-route-9    730e385  GDS                 +1.124   0        +0.078          0         0    --
+signoff-probe-1      730e385  power and slack     +1.127   0        +0.078          --        --   --
+top-route-41         730e385  GDS, flat FAIL      +0.432   0        +0.068          1         0    --
+top-route-42         18707ed  GDS, flat timing    +0.458   0        +0.072          1         0    --
+drc-windows-5        18707ed  124 windows, run    --       --       --              --        --   --
+partition-record-2   9b8312d  sign-off, PASS      +1.127   0        +0.078          0         0    251,552
+top-figures-7        9b8312d  no drc, record      +0.457   0        +0.072          --        --   241,103
+top-drc-1            9b8312d  drc alone           --       --       --              --        --   --
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Runs ``top-route-8`` to ``top-route-19`` were made in a working tree at
@@ -388,3 +401,14 @@ release runs on the same build, started beside it: SIGNOFF PASS at the
 partition, and SIGNOFF FAIL at the top on drc's ``run`` alone, with 30
 checks passed. ``handoff-3`` is ``make handoff`` in the same checkout after
 ``make signoff``.
+
+Runs ``partition-route-8`` to ``top-drc-1`` repair the hash banks (record
+*Hash bank repairs*). ``top-route-38`` took the partition's views from its
+placed database, because one make call built the partition's routed views
+and the top together. ``drc-windows-4`` was stopped when the partition
+changed. ``signoff-probe-1`` is ``--only power,slack`` on
+``partition-route-9``. ``partition-record-2`` and ``top-figures-7`` ran on
+the layouts of ``partition-route-9`` and ``top-route-42`` at the commit
+named, which changes only the testbench and its checks after the layouts,
+and wrote their figures to ``runs/signoff.csv``. ``top-drc-1`` is
+``--only drc`` on the same top, beside them.

@@ -122,3 +122,7 @@ Not run
   other runs.
 * The four bank port cases from the protocol model (parts of
   ``test=hash_banks``) were not shown failing on faulty RTL.
+* ``make flat-power`` (``flat-power-6``) ran and reported its own pass, but
+  it priced the SRAMs at 0.29 mW a partition against sign-off's 15.19 mW,
+  while the registers, clock and logic came within 3% of sign-off's. The
+  cause was not found, so it gives no flat strip figure here.

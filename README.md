@@ -12,8 +12,8 @@ hash banks, 20 SRAM macros in all, in a 5:1 strip between the hit finder
 
 ![The routed strip](doc/images/hcm_top_gds.png)
 
-The picture is the routed and merged GDS of the top (run `top-route-37`,
-release 1.2, drawn by `make picture-top`): four partitions in a row, each with its two U
+The picture is the routed and merged GDS of the top (run `top-route-42`,
+drawn by `make picture-top`): four partitions in a row, each with its two U
 banks along the north edge, the wire-pair table against the west side of the
 middle band and the two V banks along the south edge, between the north and
 south bands of the top.
@@ -21,9 +21,99 @@ south bands of the top.
 ![The clock trunk at the centre tap](doc/images/hcm_top_trunk.png)
 
 The clock trunk round the centre tap of the north band (run
-`top-route-37`, TopMetal1 and TopMetal2 only): supply straps grey, trunk
+`top-route-42`, TopMetal1 and TopMetal2 only): supply straps grey, trunk
 nets red, other nets blue. The trunk runs in the gaps between the TopMetal2
 supply straps and drops to its repeaters on TopMetal1.
+
+## Hash bank repairs (figures of commit `9b8312d`)
+
+Main now carries a repair of two defects of the hash banks that lost or
+invented triples at the top ports of release 1.2 (run record *Hash bank
+repairs*). It is not a release: `make signoff` from a clean checkout was not
+run on it, and release 1.2 (below) stays the last release.
+
+- **Neighbouring wires.** The slot is now `{w[5] ^ k[0], w[4:1], k[3:1]}`,
+  so the next-bucket copy of one wire no longer lands where its neighbour
+  keeps its own entry. Straight tracks over eight neighbouring wires matched
+  1,240 of 1,600 collection hits before and 1,600 now (`test=tracks`).
+- **Quiet partitions.** Entries now age against a time base that the top
+  keeps from every hit of all three streams and sends to each partition as a
+  3-bit epoch on the new partition input `time_epoch`. Each change of the
+  epoch starts one scrub pass over every bank, which writes invalid every
+  entry two to six epochs old. A partition without collection hits, or with
+  sparse ones, keeps no entry past a wrap of the tick (`test=quiet_wrap`,
+  `test=sparse`), and the time-order rule no longer asks for collection hits.
+- The interface specification, the plan, the reference model, both
+  testbenches, the protocol models and the bank bypass proof state the new
+  placement and scrub. A review of the changed documents by a reader who had
+  no part in them found two more faults, both fixed (review table, section
+  *Review of the hash placement and scrub change*).
+
+The figures come from the layouts `partition-route-9` and `top-route-42`:
+the partition's whole sign-off run (`partition-record-2`), the top's run of
+every check but drc and faults (`top-figures-7`), both with `--record`, and
+the project's own checks on the same build.
+
+- **Partition:** SIGNOFF PASS, 29 checks passed.
+- **Top:** SIGNOFF PARTIAL with all 29 checks that ran passed; drc and faults
+  were left out of that run. drc runs on its own (`top-drc-1`) and had not
+  ended when these figures were taken. Its tool rows (below) stay open.
+- **Flat timing** passes at both corners in both modes, with all 780
+  partition pins timed and the least hold share +0.043 ns.
+- **Own checks** on the same build: the level figures, the scan shift
+  through all four chains, the four-state reset check, the testbench (23
+  runs at the top, 7 at the partition, 3 with one lane), the gating checks,
+  the bank bypass proof, the antenna, metal area and metal rule probes of
+  the top, the windowed DRC and the power breakdown passed. `make
+  flat-power` ran and reported its own pass, but it priced the SRAMs at
+  0.29 mW per partition against sign-off's 15.19 mW, with the registers,
+  clock and logic within 3% of sign-off's. The cause was not found, so its
+  58.02 mW is not taken as the flat strip figure (release 1.2: 114.17 mW).
+
+| Figure | Release 1.2 | Target | Now |
+|---|---|---|---|
+| Tracks over neighbouring wires, matched hits | 1,240 of 1,600 | every one | 1,600 of 1,600 |
+| Pair one wrap old in a partition without collection hits | status 1 | status 0 | status 0 |
+| Partition `power_mw` | 23.96 mW | at most 29.2 mW | 24.58 mW |
+| Partition `workload_energy_nj` | 2,468.0 nJ | at least 10% below 3,344.8 nJ | 2,457.3 nJ |
+| Strip (top's `power_mw`) | 113.50 mW | at most 137.2 mW | 117.04 mW |
+| Top's own cells | 17.66 mW | at most 20.4 mW | 18.73 mW |
+| Partition setup / hold at sign-off | +1.941 / +0.095 ns | at least +0.30 ns / met | +1.127 / +0.078 ns |
+| Top setup / hold at sign-off | +0.637 / +0.077 ns | at least +0.30 ns / met | +0.457 / +0.072 ns |
+| Least hold share, flat timing | +0.055 ns | at least 0.030 ns | +0.043 ns |
+| Static IR drop, partition / top | 0.12% / 0.75% | at most 1.5% each | 0.12% / 1.07% |
+| Throughput and latency, two lanes | 1,000 and 19 | 1,000 per kcycle, at most 24 | 1,000 and 19 |
+| Flow's final slack against sign-off's | partition 0.079 ns apart | within 0.05 ns | within 0.005 ns at both levels |
+| Hold buffers at the top | 62 | reported | 455 |
+
+The partition's setup path is now the scrub's read of port A into its pass
+counter. The top's hold bounds at the partition inputs sit 0.02 ns above the
+partition view's latest register insertion, which costs 393 more hold
+buffers than release 1.2 (run record *Hash bank repairs*, section Layouts).
+The flow's final report of the partition now extracts each corner by
+OpenRCX and sets its port delays from that corner's reference pin, as the
+top's did.
+
+Open on this commit:
+
+- `make signoff` from a clean checkout, the release runs and `make handoff`
+  were not run, so this is not a release.
+- the top's drc: in `top-drc-1` the main rules' and the front-end reports
+  hold no marker, so the M2.a and M2.b markers of releases 1.1 and 1.2 did
+  not come back, but the latch-up deck had not ended when these figures
+  were taken, and the tool row `hcm_top:drc:run` stays. The windowed DRC
+  stand-in passed on the same GDS (`drc-windows-5`, `make drc-windows-top`
+  against the rules of `top-drc-1`): no marker in 581 rules over 124
+  windows, the 4,096 off-grid Metal1 pins inside the four 512x64 SRAMs
+  listed apart.
+- mutant survivors of the scrub's pacing at both levels, which change only
+  how often the scrub reads and were not caught: partition 106 (a slot whose
+  dead entry an insert overwrote is read again), top 3 (a waiting kill is
+  dropped and its slot read again), 27 (a pass never ends) and 94 (passes
+  run when the epoch has not moved). Survivors 30 at the partition and 24
+  and 91 at the top are the known ones (record *Mutant survivors*).
+- the four bank port cases that the protocol model found are parts of
+  `test=hash_banks` but were not shown failing on faulty RTL.
 
 ## Release 1.2 (commit `481de84`)
 
@@ -337,7 +427,7 @@ measurement of our own; sign-off's clock check holds clock-pin slew to
 | `make bench` | every testbench run on the RTL |
 | `make bench-one-lane` | the latency runs on a one-lane build |
 | `make model` | the protocol model checks (needs the Debian package rumur) |
-| `make proof-bank-bypass` | the proof that no bank read meets port A's slot without a write, and its failing case |
+| `make proof-bank-bypass` | the proof that a probe gets the entry written at its edge, with a wrong property that must fail and covers that must be reached (in CI) |
 | `make place-partition` | the partition through global placement |
 | `make place-top` | the top through global placement |
 | `make route-partition`, `make views-partition` | the partition to GDS, and its views |

@@ -411,8 +411,7 @@ when ``B`` is unset or when ``(bucket(tick) - B) mod 256 < 128``. The step of
 one edge is then limited to ``3 + floor((n - 1) / 64)`` buckets, where ``n``
 is the number of edges since the last earlier edge that accepted such a
 hit (counted up to 8,191), and a longer step moves ``B`` forward by that
-limit. ``B`` resets to
-bucket 0, unset. It is unset again after 7,680 edges without such a hit,
+limit. ``B`` resets to bucket 0, unset. It is unset again after 7,680 edges without such a hit,
 counting only edges at which ``hit_u_ready`` is high. The top sends every
 partition the epoch ``E = B[7:5]`` on ``time_epoch``, or
 ``(B[7:5] + 4) mod 8`` while ``B`` is unset. The epoch that a hit accepted
@@ -427,11 +426,10 @@ port A, in cycles in which port A has no insert and the clear has ended,
 and never at two edges in a row. The entry read at one edge is judged at
 the next, and a dead one is written invalid in the first cycle after that
 in which port A has no insert, unless an insert writes its slot first. The
-next slot is read after that. A change during a pass makes
-the pass 256 slots long again from there. Between passes the banks are not
-read on port A. A scrub
-or clear write defines only the valid bit, and the other fields of an
-invalid entry are free.
+next slot is read after that. A change during a pass makes the pass 256
+slots long again from there. Between passes the banks are not read on
+port A. A scrub or clear write defines only the valid bit, and the other
+fields of an invalid entry are free.
 
 The reference model applies the scrub as one rule: an entry no longer fits
 once ``B`` has moved forward by 128 buckets or more in total since the entry

@@ -125,6 +125,7 @@ partition-record-2   9b8312d  sign-off, PASS      +1.127   0        +0.078      
 top-figures-7        9b8312d  no drc, record      +0.457   0        +0.072          --        --   241,103
 top-drc-1            9b8312d  drc alone           --       --       --              --        --   --
 flat-power-6         eeb1db6  flat power, SRAMs?  --       --       --              --        --   --
+top-record-1         a212b96  sign-off, PASS      +0.457   0        +0.072          1         0    241,103
 ===================  =======  ==================  =======  =======  ==============  ========  ===  =========
 
 Runs ``top-route-8`` to ``top-route-19`` were made in a working tree at
@@ -412,7 +413,10 @@ changed. ``signoff-probe-1`` is ``--only power,slack`` on
 the layouts of ``partition-route-9`` and ``top-route-42`` at the commit
 named, which changes only the testbench and its checks after the layouts,
 and wrote their figures to ``runs/signoff.csv``. ``top-drc-1`` is
-``--only drc`` on the same top, beside them.
+``--only drc`` on the same top, beside them; it passed in 746 s and
+reported that nothing fails under the pending rows of the top's drc, which
+were then dropped. ``top-record-1`` is the top's whole run on the same
+layout with ``--record``: SIGNOFF PASS, 30 checks passed.
 ``flat-power-6`` reported its own pass at 58.02 mW, but it priced the SRAMs
 at 0.29 mW a partition against sign-off's 15.19 mW, with the other groups
 within 3% of sign-off's. The cause was not found.

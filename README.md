@@ -25,7 +25,7 @@ The clock trunk round the centre tap of the north band (run
 nets red, other nets blue. The trunk runs in the gaps between the TopMetal2
 supply straps and drops to its repeaters on TopMetal1.
 
-## Hash bank repairs (figures of commit `9b8312d`)
+## Hash bank repairs (figures of commits `9b8312d` and `a212b96`)
 
 Main now carries a repair of two defects of the hash banks that lost or
 invented triples at the top ports of release 1.2 (run record *Hash bank
@@ -51,13 +51,18 @@ run on it, and release 1.2 (below) stays the last release.
 
 The figures come from the layouts `partition-route-9` and `top-route-42`:
 the partition's whole sign-off run (`partition-record-2`), the top's run of
-every check but drc and faults (`top-figures-7`), both with `--record`, and
-the project's own checks on the same build.
+every check but drc and faults (`top-figures-7`), the top's whole run
+(`top-record-1`), all with `--record`, and the project's own checks on the
+same build.
 
 - **Partition:** SIGNOFF PASS, 29 checks passed.
-- **Top:** SIGNOFF PARTIAL with all 29 checks that ran passed; drc and faults
-  were left out of that run. drc runs on its own (`top-drc-1`) and had not
-  ended when these figures were taken. Its tool rows (below) stay open.
+- **Top:** SIGNOFF PASS in a whole run (`top-record-1`, excerpt in
+  `runs/signoff_hcm_top_whole_hash.txt`), for the first time since release
+  1.0. With 455 hold buffers the top now holds over 10,000 cells of its own,
+  so sign-off leaves out the kit's extra decks that never ended on this top,
+  and its main rules no longer mark the router patch of M2.a and M2.b. The
+  pending rows `hcm_top:drc:run`, `M2.a` and `M2.b` are gone, since drc
+  reported that nothing fails under them (`top-drc-1`, 746 s).
 - **Flat timing** passes at both corners in both modes, with all 780
   partition pins timed and the least hold share +0.043 ns.
 - **Own checks** on the same build: the level figures, the scan shift
@@ -98,14 +103,12 @@ Open on this commit:
 
 - `make signoff` from a clean checkout, the release runs and `make handoff`
   were not run, so this is not a release.
-- the top's drc: in `top-drc-1` the main rules' and the front-end reports
-  hold no marker, so the M2.a and M2.b markers of releases 1.1 and 1.2 did
-  not come back, but the latch-up deck had not ended when these figures
-  were taken, and the tool row `hcm_top:drc:run` stays. The windowed DRC
-  stand-in passed on the same GDS (`drc-windows-5`, `make drc-windows-top`
-  against the rules of `top-drc-1`): no marker in 581 rules over 124
-  windows, the 4,096 off-grid Metal1 pins inside the four 512x64 SRAMs
-  listed apart.
+- the kit's extra DRC rules on the top: sign-off leaves them out over
+  10,000 cells, and they were not run on their own (row `drc-extra-top`).
+  The windowed DRC, which runs the main and extra decks on the merged GDS,
+  passed on these layouts (`drc-windows-5`, judged against the rules of
+  `top-drc-1`): no marker in 581 rules over 124 windows, the 4,096 off-grid
+  Metal1 pins inside the four 512x64 SRAMs listed apart.
 - mutant survivors of the scrub's pacing at both levels, which change only
   how often the scrub reads and were not caught: partition 106 (a slot whose
   dead entry an insert overwrote is read again), top 3 (a waiting kill is

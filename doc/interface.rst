@@ -467,11 +467,12 @@ with sparse ones, keeps no stale entry.
 Hits outside the rule are accepted and processed, and each collection hit
 still gives one result with its wire and tick, in order, but the status,
 U, V, index and score of their results are free. A hit whose tick lies
-ahead of the rule is stored like any other and moves ``B`` forward by at
-most its step limit. While ``B`` stays fewer than 29 buckets ahead of ``T``,
-the results of later hits within the rule stay exact, and one such hit
-after a gap of at most 1,600 edges keeps it there. Otherwise they are free
-until ``T`` has caught up with ``B`` or ``B`` has been unset.
+ahead of the rule is stored, but the scrub may remove its entries before
+``T`` reaches them, and it moves ``B`` forward by at most its step limit.
+While ``B`` stays fewer than 29 buckets ahead of ``T``, the results of
+later hits within the rule stay exact, and one such hit after a gap of at
+most 1,600 edges keeps it there. Otherwise they are free until ``T`` has
+caught up with ``B`` or ``B`` has been unset.
 
 
 Reset
